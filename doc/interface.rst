@@ -1,0 +1,223 @@
+Pollux-THP interface
+====================
+
+This document gives everything that can be seen at the ports and registers of
+``pollux_thp``, fully enough to verify the block from. The function behind
+the ports is defined in :doc:`plan`. Cycles are counted in rising edges of the
+named clock, and an output "changes at edge E" when the register that drives
+it loads at E.
+
+Ports
+-----
+
+=====================  =====  ======  ===========  ==============================================
+Port                   Dir    Width   Clock        Function
+=====================  =====  ======  ===========  ==============================================
+``core_clk``           in     1                    core clock, 800 MHz
+``core_rst_n``         in     1       async        core reset, active low
+``reg_clk``            in     1                    register clock, 100 MHz
+``reg_rst_n``          in     1       async        register reset, active low
+``in0_tdata``          in     32      core_clk     lane 0 ingress word
+``in0_tvalid``         in     1       core_clk     lane 0 word valid
+``in0_tlast``          in     1       core_clk     lane 0 last word of a frame
+``in0_tready``         out    1       core_clk     lane 0 ready (a register)
+``in1_*``              \-     \-      core_clk     lane 1, as lane 0
+``tap_data``           in     32      core_clk     tap-link word
+``tap_valid``          in     1       core_clk     tap-link word valid
+``tap_last``           in     1       core_clk     last word of a tap set
+``tap_ready``          out    1       core_clk     tap-link ready (a register)
+``out0_sym``           out    10      core_clk     lane 0 precoded symbol, Q5.5
+``out0_en``            out    1       core_clk     lane 0 symbol valid
+``out1_sym``           out    10      core_clk     lane 1 precoded symbol
+``out1_en``            out    1       core_clk     lane 1 symbol valid
+``reg_req``            in     1       reg_clk      register request
+``reg_write``          in     1       reg_clk      1 for a write
+``reg_addr``           in     16      reg_clk      byte address
+``reg_wdata``          in     32      reg_clk      write data
+``reg_ack``            out    1       reg_clk      acknowledge (a register)
+``reg_rdata``          out    32      reg_clk      read data (a register)
+``scan_en``            in     1       \-           scan shift enable, 0 in functional use
+``scan_in``            in     8       own chain    scan chain inputs
+``scan_out``           out    8       own chain    scan chain outputs
+=====================  =====  ======  ===========  ==============================================
+
+In functional use ``scan_en`` is 0 and ``scan_in`` is ignored.
+
+Ingress streams
+---------------
+
+``inN_*`` is an AXI4-Stream without side-band signals. A word transfers at a
+``core_clk`` edge that samples ``inN_tvalid`` and ``inN_tready`` both high.
+``inN_tready`` is high only while lane N is ``ACTIVE``, its frame is not being
+closed, and its buffers have room. It may fall without a transfer. The source
+must hold a word until it transfers, as AXI4-Stream requires. ``tlast`` closes
+the frame (see :doc:`plan`).
+
+Symbol outputs
+--------------
+
+``outN_en`` is high while lane N is ``ACTIVE`` or ``TRAIN`` and low while it
+sleeps. Every cycle with ``outN_en`` high carries one line symbol
+``outN_sym``, a two's complement Q5.5 value. With ``outN_en`` low,
+``outN_sym`` is zero. Blocks follow each other without a gap, so the first
+symbol after ``outN_en`` rises is the first symbol of a block, and every
+5,440th symbol after it starts another.
+
+Tap link
+--------
+
+``tap_data``, ``tap_valid``, ``tap_last`` and ``tap_ready`` form one
+valid/ready link for both lanes. A word transfers at a ``core_clk`` edge that
+samples ``tap_valid`` and ``tap_ready`` high. ``tap_ready`` is high except in
+core reset, so the link never stalls.
+
+A tap set is ``1 + ceil(TAPS / 4)`` words, 5 for ``TAPS = 16``:
+
+=========  ==============================================================
+Word       Content
+=========  ==============================================================
+0          header: bit 0 is the lane, bits 31 to 1 are ignored
+1 + w      taps ``T_(4w+1)`` to ``T_(4w+4)``, tap ``4w + 1 + j`` in bits
+           ``8j + 7`` to ``8j``, two's complement; bytes past ``TAPS`` are
+           ignored
+=========  ==============================================================
+
+``tap_last`` is high on the last word of a set. Outcomes:
+
+================================================  ==============================================
+Case                                              Outcome
+================================================  ==============================================
+``tap_last`` on word ``ceil(TAPS/4)``             the set is complete
+``tap_last`` on an earlier word                   the set is dropped, ``TAP_EVENTS.DROPPED``
+                                                  counts one
+no ``tap_last`` on word ``ceil(TAPS/4)``          the set is dropped and counted, and words are
+                                                  discarded up to and including the next word with
+                                                  ``tap_last``
+complete set, lane has no pending set             it becomes the lane's pending set
+complete set, lane has a pending set              it replaces it, ``TAP_EVENTS.REPLACED`` counts one
+================================================  ==============================================
+
+A pending set is taken at the lane's next decision point whose next block is
+``ACTIVE``, and is in effect from that block's first symbol on
+(:doc:`plan`). At the ports: let edge ``Eo`` load the first symbol of an
+``ACTIVE`` block into ``outN_sym``. A set whose last word transfers at or
+before edge ``Eo - 37`` is in effect for that block, unless a later set for the
+same lane also transferred by then. A set whose last word transfers at
+``Eo - 36`` or later waits for the next ``ACTIVE`` block. A set for a sleeping
+or training lane stays pending until the lane's first ``ACTIVE`` block. When a
+set is taken in the same cycle as another completes for that lane, the taken
+one goes into this block and the new one stays pending, with no count.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
+waits for ``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` to fall.
+
+1. ``reg_req`` is sampled high at edge E.
+2. At edge E + 1 the access is made, ``reg_ack`` rises and, for a read,
+   ``reg_rdata`` takes the register's value.
+3. ``reg_req`` is sampled low at a later edge F.
+4. ``reg_ack`` falls at edge F + 1.
+
+An access therefore completes in a fixed number of cycles and never waits on
+the core domain. ``reg_rdata`` holds its value until the next read. A write
+returns ``reg_rdata`` unchanged.
+
+Registers
+~~~~~~~~~
+
+Addresses are byte addresses and every register is 32 bits. An address not
+listed reads 0 and ignores writes, and is still acknowledged. Bits not listed
+read 0.
+
+=========  ===============  ======  ===========  ============================================
+Address    Name             Access  Reset        Fields
+=========  ===============  ======  ===========  ============================================
+0x0000     ``ID``           RO      0x5448_01TT  [31:16] 0x5448, [15:8] version 1,
+                                                 [7:0] ``TAPS``
+0x0004     ``CTRL``         RW      0           [1:0] ``LANE0_REQ``, [5:4] ``LANE1_REQ``
+0x0008     ``STATUS``       RO      0           [1:0] ``LANE0_STATE``, [5:4] ``LANE1_STATE``
+0x000C     ``SCRATCH``      RW      0           [31:0] free for software
+0x0010     ``LANE0_BLOCKS`` RO      0           [7:0] data blocks sent on lane 0, modulo 256
+0x0014     ``LANE1_BLOCKS`` RO      0           [7:0] data blocks sent on lane 1, modulo 256
+0x0018     ``TAP_EVENTS``   RO      0           [7:0] ``DROPPED``, [15:8] ``REPLACED``,
+                                                 [23:16] ``APPLIED0``, [31:24] ``APPLIED1``,
+                                                 each modulo 256
+=========  ===============  ======  ===========  ============================================
+
+State and request codes are 0 ``SLEEP``, 1 ``ACTIVE``, 2 ``TRAIN``. A request
+of 3 is stored and read back but acts as ``SLEEP``. ``LANEN_STATE`` is the
+state of the block at lane N's precoder input. ``LANEN_BLOCKS`` counts the
+boundaries into data blocks. ``APPLIEDN`` counts the sets that lane N has
+taken.
+
+Crossings
+~~~~~~~~~
+
+``CTRL`` reaches lane control through the level crossing of :doc:`plan`. A
+request changes nothing on its own. It is read at the next decision point that
+it reaches. Status and counters cross back the same way. After a change in the
+core, ``STATUS`` and the counters read the new value within 6 ``reg_clk``
+cycles. A state that holds for less than 2 ``reg_clk`` cycles may never be
+seen, but the last one always is.
+
+Resets
+------
+
+Each reset asserts and releases through a synchronizer in its own domain.
+The ready outputs of the domain fall, and its synchronized reset asserts, at
+the third edge of its clock that samples the pin low. The logic is cleared
+from the fourth edge on. Release takes the same three edges.
+
+================================  ============================================================
+Event                             Outcome
+================================  ============================================================
+``core_rst_n`` low, minimum       8 ``core_clk`` cycles, with ``core_clk`` running
+``reg_rst_n`` low, minimum        4 ``reg_clk`` cycles, with ``reg_clk`` running
+core reset asserts                ``inN_tready`` and ``tap_ready`` fall at the edge at which the
+                                  synchronized reset asserts. Both lanes stop within one cycle:
+                                  ``outN_en`` and ``outN_sym`` go to 0, every frame, block,
+                                  pending tap set and tap is lost, taps are zero, counters are
+                                  0. A transfer at the asserting edge itself is accepted and
+                                  then lost with the rest.
+core reset alone                  The register domain keeps ``CTRL`` and ``SCRATCH``. ``STATUS``
+                                  reads ``SLEEP`` and the counters read 0 while the core is in
+                                  reset. After the release each lane follows ``CTRL`` as if it
+                                  had just been written: a lane whose request is ``ACTIVE`` or
+                                  ``TRAIN`` wakes.
+register reset asserts            ``reg_ack`` falls at the edge at which the synchronized reset
+                                  asserts. An access in progress is abandoned. ``CTRL`` and
+                                  ``SCRATCH`` return to 0.
+register reset alone              The lanes see the request ``SLEEP``, leave ``ACTIVE`` as
+                                  described in :doc:`plan` and sleep. Tap sets, pending sets and
+                                  counters in the core are kept.
+reset released                    An access or transfer may start in the first cycle after the
+                                  pin rises. It is accepted once the synchronized reset has
+                                  released, since the port is not ready before. A register
+                                  request that is high when the register reset releases is
+                                  served.
+================================  ============================================================
+
+Requests that meet
+------------------
+
+==============================================  ===============================================
+Requests                                        Outcome
+==============================================  ===============================================
+register write against a status update          independent: ``STATUS`` and the counters are
+                                                read-only, a write to them is ignored
+two writes to ``CTRL`` before a decision point  the value present at the decision point counts
+sleep request against the end of a frame        if the frame closed by ``tlast`` before the
+                                                request reached lane control, nothing is padded
+                                                beyond that frame's own padding; otherwise the
+                                                request closes the frame after the last word
+                                                accepted
+request against a decision point                read at that decision point if it reached lane
+                                                control before it, else at the next one
+tap set against a swap                          by the ``Eo - 37`` rule above
+tap set against another for the same lane       the later one replaces the earlier, counted
+two lanes' sets on the link                     sets are independent, in the order sent
+a reset against a transfer                      see Resets
+==============================================  ===============================================

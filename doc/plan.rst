@@ -1,0 +1,464 @@
+Pollux-THP specification
+========================
+
+Pollux-THP is the forward-channel transmit datapath of an automotive camera
+serializer. It takes two 32-bit AXI4-Stream packet streams, protects each with
+an RS(544,514) code over GF(2^10), interleaves four codewords at a time through
+SRAM, maps the result onto PAM-16 line symbols and precodes them with a
+Tomlinson-Harashima precoder whose taps come from the back-channel receiver.
+You harden it as one flat ASAP7 block, ``pollux_thp``, at 800 MHz, with about
+48,000 cells and eight ``fakeram_256x64`` macros.
+
+Ports, registers and the outcome of every request are given in
+:doc:`interface`. This document defines the function bit for bit, then the
+clocking, floorplan and budgets.
+
+Lanes
+-----
+
+The block has two identical, independent lanes. Each lane contains these units,
+in data-flow order.
+
+================  ======================  ==========================================  ===============================
+Unit              Module                  Function                                    Rate
+================  ======================  ==========================================  ===============================
+Ingress framer    ``thp_framer``          AXI4-Stream to 10-bit symbols, padding,     up to one word in per cycle,
+                                          block trailer                               one symbol out per cycle
+RS encoder        ``thp_rs_encoder``      systematic RS(544,514), 30 parity symbols   one symbol per cycle
+Interleaver       ``thp_interleaver``     four codewords through four SRAM banks      0.4 symbols per cycle out
+Mapper            ``thp_mapper``          10-to-4 gearbox, Gray map, idle and         one line symbol per cycle
+                                          training patterns, block counter
+Precoder          ``thp_precoder``        feedback sum of ``TAPS`` past outputs,      one line symbol per cycle
+                                          fold into [-16, +16)
+Lane control      ``thp_lane_ctrl``       link state, block decision, clock gate,     always clocked
+                                          sleep and wake
+================  ======================  ==========================================  ===============================
+
+Shared units are the tap-link receiver ``thp_tap_rx`` with the pending tap
+sets, the register block ``thp_regs`` on ``reg_clk``, and the wrappers
+``thp_sync``, ``thp_reset_sync``, ``thp_clock_gate`` and ``thp_sram_256x64``.
+
+``TAPS`` is the only sizing parameter of the top. It is 16, chosen at the
+first synthesis to bring the block nearest 48,000 cells (see the run table),
+and it is never overridden below the top.
+
+Sizes and rates
+---------------
+
+================================  =====================================================
+Quantity                          Value
+================================  =====================================================
+RS symbol                         10 bits, GF(2^10)
+Codeword                          544 symbols (514 data, 30 parity), 5,440 bits
+Block                             4 codewords, 2,176 RS symbols, 21,760 bits
+Line symbol                       4 bits, one PAM-16 level
+Block on the line                 5,440 line symbols, 6.8 us at 800 MHz
+Payload slots in a block          2,055 symbols (the 2,056th data symbol is the trailer)
+Payload bits in a block           20,550
+Line rate per lane                3,200 Mb/s
+Payload rate per lane             20,550 / 5,440 x 800 MHz = 3,022.06 Mb/s
+Fill rate                         one RS symbol per cycle, a block in 2,176 cycles
+================================  =====================================================
+
+The fill side runs 2.5 times faster than the line, so at full load the framer
+accepts 642.2 words per block and ``tready`` is high about 12% of the time.
+
+Framer
+------
+
+Bit order
+~~~~~~~~~
+
+The payload of a frame is one bit stream. Bit ``i`` of an accepted word
+(``tdata[i]``) is stream bit ``32w + i`` for the frame's ``w``-th word, so bit 0
+goes first. Stream bits fill payload slots in order, and bit ``j`` of a slot's
+symbol is the ``j``-th stream bit that it takes. Words are packed straight
+across packet and codeword boundaries, and across blocks.
+
+Payload slots and the trailer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block has 2,056 data symbols, the 514 data symbols of codeword 0, then of
+codewords 1, 2 and 3. Data symbols 0 to 2,054 are payload slots. Data symbol
+2,055 (symbol 513 of codeword 3) is the trailer:
+
+* 1,023 when no frame ends in the block,
+* otherwise the number of words whose last bit lies in the block (0 to 643).
+
+A receiver therefore finds the end of a frame, and every bit after it up to
+the trailer is padding.
+
+Frames and padding
+~~~~~~~~~~~~~~~~~~
+
+``tlast`` marks the last word of a frame, which is a burst of packets between
+link sleeps (for example one video frame), not each packet. A frame is closed
+by the word with ``tlast``, or by lane control when software asks the lane to
+leave ``ACTIVE`` while the frame is open. A frame is open when at least one of
+its words has been accepted and it has not been closed. Closing a frame pads
+the rest of its block:
+
+1. The bits of the symbol that holds the frame's last bit, after that bit, are
+   zero.
+2. Every later payload slot of the block holds a pad symbol.
+3. The trailer holds the word count.
+
+Pad symbols are taken from the pattern generator (below), restarted with the
+seed at the first pad symbol of each block, ten bits per symbol, first bit to
+symbol bit 0. A frame that ends exactly at the end of slot 2,054 has no pad
+symbol. A close request while no frame is open does nothing. The next frame
+starts at payload slot 0 of a new block.
+
+The framer never stalls the line. It stops accepting while its downstream path
+is full, with ``tready`` low.
+
+RS encoder
+----------
+
+The field is GF(2^10) with the primitive polynomial x^10 + x^3 + 1, and alpha
+is the root x. The generator is
+
+    g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^29).
+
+A codeword's data symbols ``m_0 .. m_513`` (in the order the framer delivers
+them) form m(x) = sum of m_j x^(543 - j). The parity is
+p(x) = m(x) mod g(x) = sum of p_i x^i for i = 0 to 29, and the codeword is
+m(x) + p(x). Symbols go out highest degree first, so codeword symbol ``k`` is
+``m_k`` for k < 514 and ``p_(543 - k)`` after. Every codeword has zero
+syndromes c(alpha^i) for i = 0 to 29, which the model's self-test checks.
+
+Interleaver
+-----------
+
+Each lane has four banks of 256 words of 64 bits. Banks 0 and 1 are pair 0,
+banks 2 and 3 pair 1. Block ``b`` after a wake is written into pair
+``b mod 2``. Codeword ``c`` of a block in pair ``p`` goes into bank
+``2p + (c >> 1)`` at word ``128 (c & 1) + w`` for w = 0 to 90. Word ``w``
+holds codeword symbols ``6w`` to ``6w + 5``, symbol ``6w + j`` in bits
+``10j + 9`` to ``10j``. Bits 63 to 60 of every word, and the two slots after
+symbol 543 in word 90, are written as zero.
+
+The read side sends ``cw0[k], cw1[k], cw2[k], cw3[k]`` for k = 0 to 543, so a
+block is 2,176 RS symbols. It fetches a group (word ``k / 6`` of each
+codeword, two reads from each bank of the pair) and holds the 24 symbols while
+the next group is fetched.
+
+Each pair has a full flag. The fill side sets it when it writes the pair's
+last word. The read side clears it when it has fetched the pair's last group.
+The fill side waits, with ``tready`` low, while the next pair in order is full.
+A pair is read only while it is full, so no bank is read and written in the
+same cycle.
+
+Mapper
+------
+
+The RS symbols of a data block form one bit stream, bit 0 of each symbol
+first. Each line symbol takes the next four bits as a group ``G``, first bit
+to ``G`` bit 0. The level index ``i`` (0 to 15) is the number whose Gray code
+is ``G``, that is ``i ^ (i >> 1) = G``, and the level is ``x = 2i - 15``.
+Adjacent levels therefore differ in one bit of ``G``. A data block is exactly
+5,440 line symbols.
+
+Pattern generator
+~~~~~~~~~~~~~~~~~
+
+Idle blocks, training blocks and padding use PRBS-11, x^11 + x^9 + 1. The
+state ``s[10:0]`` starts at all ones. Each step produces
+``b = s[10] ^ s[8]`` and shifts ``s = {s[9:0], b}``. The generator restarts
+from the seed at the start of each block (each block's first pad symbol for
+padding).
+
+* Idle block: line symbol ``n`` takes the four bits ``4n`` to ``4n + 3`` as
+  ``G`` (first bit to ``G`` bit 0), mapped as data.
+* Training block: line symbol ``n`` is +15 when bit ``n`` is 1 and -15 when it
+  is 0.
+* Pad symbol: ten bits each, as in the framer.
+
+The longest run of one level is three symbols in an idle block and eleven in a
+training block.
+
+Block cadence and link states
+-----------------------------
+
+While a lane runs, the line is a continuous sequence of 5,440-symbol blocks.
+The mapper's block counter ``c`` (0 to 5,439) numbers the symbol at the
+precoder input. A boundary is the cycle with ``c = 0``. Every state change and
+tap swap happens at a boundary.
+
+==========  ================================  ====================================  ===========
+State       Line                              Precoder                              Lane clock
+==========  ================================  ====================================  ===========
+``SLEEP``   ``outN_en`` low, ``outN_sym`` 0   output 0, history zero                gated
+``ACTIVE``  data and idle blocks              feedback on                           running
+``TRAIN``   training blocks                   feedback off, output is ``32x``       running
+==========  ================================  ====================================  ===========
+
+Decision point
+~~~~~~~~~~~~~~
+
+Everything about the next block is fixed at the decision point, the cycle with
+``c = 5440 - L`` where the decision lead ``L`` is 32 symbols. ``L`` is at
+least ``TAPS + 2`` for every allowed ``TAPS``, which the staggered tap swap
+needs, and it covers the read side's fetch of the first group. At the decision
+point lane control takes the synchronized request (see :doc:`interface`) and
+sets the next block:
+
+==============  ===========================================  =====================================
+Current state   Condition at the decision point              Next block
+==============  ===========================================  =====================================
+``ACTIVE``      request ``ACTIVE``                           ``ACTIVE``, data if the next pair is
+                                                             full, else idle
+``ACTIVE``      other request, lane not empty                ``ACTIVE``, data or idle as above
+``ACTIVE``      other request, lane empty                    the requested state
+``TRAIN``       any request                                  the requested state
+``SLEEP``       any request (lane awake)                     the requested state
+==============  ===========================================  =====================================
+
+A lane is empty when no frame is open, no symbol is between the framer and the
+SRAM, and neither pair is full. ``ACTIVE`` with an empty lane and an
+``ACTIVE`` request gives an idle block. Request code 3 counts as ``SLEEP``.
+
+A request that reaches lane control after the decision point waits for the
+next one. A block's state and content therefore never depend on a request
+that came less than ``L`` symbols before its boundary.
+
+Leaving ACTIVE
+~~~~~~~~~~~~~~
+
+When the synchronized request is not ``ACTIVE`` while the lane is ``ACTIVE``,
+``tready`` falls and lane control closes the open frame. The lane keeps
+sending data blocks until it is empty, then changes state at the next decision
+point. The cost is at most one padded block per frame.
+
+Sleep and wake
+~~~~~~~~~~~~~~
+
+At a boundary into ``SLEEP`` the precoder outputs zero with ``outN_en`` low.
+Lane control closes the lane's clock gate once the quiet symbol has reached
+the output register, within 16 cycles after the boundary. While the lane
+sleeps, only its lane control keeps running.
+
+When the request leaves ``SLEEP``, lane control opens the gate, clears the
+lane's framer, encoder, interleaver pointers and flags, mapper and precoder
+history, and starts the block counter so that the first boundary comes
+``L`` plus at most 16 cycles later. Until that boundary the lane is still in
+``SLEEP`` and its outputs stay quiet. The first block after a wake uses pair 0
+for its data. In practice it is idle, since ``tready`` rises only with the
+first ``ACTIVE`` block.
+
+Precoder
+--------
+
+Formats
+~~~~~~~
+
+Taps ``t_k`` (k = 1 to ``TAPS``) are Q1.7, signed 8-bit integers ``T_k`` with
+value ``T_k / 128``. Precoded symbols are Q5.5, signed 10-bit integers ``Y``
+with value ``Y / 32``. A mapped level ``x`` is an odd integer from -15 to +15.
+
+Output
+~~~~~~
+
+The feedback sum of output ``n`` is exact:
+
+    S[n] = sum over k = 1 .. TAPS of T_k * Y[n - k]
+
+with 12 fraction bits. In an ``ACTIVE`` block,
+
+    Y[n] = wrap( 32 x[n] - floor((S[n] + 64) / 128) )
+
+where wrap reduces modulo 1,024 into -512 to 511 (values -16 to +16, the
+upper end open). Rounding is half up. Because
+``-floor((S + 64)/128) = floor((63 - S)/128)``, the same output is
+
+    Y[n] = bits 16 to 7 of (4096 x[n] + 63 - S[n])
+
+in two's complement modulo 2^17. Only bits 16 to 0 of the products and of the
+sum reach the output, so the hardware keeps them 17 bits wide, while the model
+keeps S exact. In a ``TRAIN`` block ``Y[n] = 32 x[n]``. In a ``SLEEP`` block
+``Y[n] = 0``. Every output, of every state, enters the history. A wake clears
+the history to zero.
+
+Because ``32x`` lies in -480 to 480, a receiver recovers ``x`` exactly from
+``Y`` and the past outputs: ``(Y[n] + floor((S[n] + 64)/128))`` reduced modulo
+1,024 into -512 to 511 is ``32 x[n]``.
+
+Transposed sum
+~~~~~~~~~~~~~~
+
+The direct form, with all products in one cycle, does not close at 800 MHz.
+The sum is built in transposed form. Register ``a_k`` for k = 3 to ``TAPS``
+adds ``T_k * Y`` to the previous value of ``a_(k+1)``, so each older product
+has a cycle of its own. The last stage folds in the input and registers, in
+carry-save form,
+
+    D = 4096 x + 63 - a_3 - T_2 * Y
+
+which is everything but the newest product of the next output. The loop that
+remains is the first tap alone:
+
+    Y[n+1] = bits 16 to 7 of (D[n] - T_1 * Y[n])
+
+``T_1 * Y`` and ``T_2 * Y`` are selections of precomputed multiples of the
+tap by the radix-4 recoded bits of ``Y``, reduced with the carry-save ``D`` and
+one 17-bit carry-propagate add. The multiples change only at a tap swap, so
+they are registers loaded with the taps. The products of ``T_3`` to
+``T_TAPS`` have ``k - 1`` cycles of slack and are pipelined within it. The
+``Y`` register is duplicated, one copy for the ``T_1`` and ``T_2`` selections
+and one that fans out to the other products and the output register, and the
+copies keep their names through synthesis.
+
+This is the state-space rewriting of recursive filters in *Parallel Image
+Processing with the Block Data Parallel Architecture* (Section IV-A). The same
+paper shows that a feedback cycle bounds the sample period and cannot be split
+(Section IV-D). The one-tap loop is that bound here, and no multicycle or
+false path touches it.
+
+A mapped symbol registered at the precoder input at cycle ``c`` produces ``D``
+at ``c + 1``, ``Y`` at ``c + 2`` and the output register at ``c + 3``, inside
+the 4-cycle limit.
+
+Tap swap
+~~~~~~~~
+
+A complete tap set for a lane (see :doc:`interface`) becomes the lane's
+pending set. At a decision point whose next block is ``ACTIVE``, a pending set
+is taken: it is copied into the precoder's staging registers and the lane has
+no pending set until another arrives. The taken set is in effect for every
+output of that block and of later blocks until the next swap, for every tap,
+so ``Y[B]`` of the block's first symbol ``B`` uses the new ``T_1`` to
+``T_TAPS``. Outputs before ``B`` use the old set. ``TRAIN`` and ``SLEEP``
+blocks take no set. After a reset the taps are all zero.
+
+In the transposed sum the product of ``T_k`` with ``Y[B - k]`` is formed
+``k - 1`` cycles before ``B`` needs it, so the swap is staggered along the
+chain. ``T_TAPS`` switches first and ``T_1`` last, each in the cycle that forms
+its product with ``Y[B - k]``. Since the set is copied at the decision point,
+``L`` cycles before ``B``, a set that completes later waits in the pending
+registers for the next boundary into an ``ACTIVE`` block.
+
+Timing budgets
+--------------
+
+Loop
+~~~~
+
+At SS, 0.63 V and 100 C the period of 1,250 ps, less 40 ps of setup
+uncertainty, about 75 ps of clock-to-output and setup, and 5% late derate,
+leaves about 1,080 ps of logic and wire for each loop stage. The ``T_1`` loop
+(Booth selection, 7-input carry-save reduction, 17-bit add) is estimated at
+600 to 700 ps. The ``Y`` to ``D`` stage has the same selection plus the
+three-input carry-save step. The lane clock gate delays both ends of the loop
+alike, so it adds no skew there.
+
+Ports
+~~~~~
+
+=====================================  ==========  =============  ==================
+Interface                              Edge        Clock          External delay
+=====================================  ==========  =============  ==================
+``inN_tdata/tvalid/tlast``, ``inN_tready``  west        ``core_clk``   500 ps in and out
+``tap_*``                              west        ``core_clk``   625 ps in and out
+``outN_sym``, ``outN_en``              east        ``core_clk``   560 ps out
+``reg_*``                              north       ``reg_clk``    5 ns in and out
+``scan_in``, ``scan_out``              south       own chain      30% of the period
+=====================================  ==========  =============  ==================
+
+Every input goes into a register beside its pin, and every output comes from
+one, so each port path has the rest of the period (750 ps for the ingress,
+625 ps for the tap link, 690 ps for the symbols) less uncertainty and the
+port register's skew against the clock's mean arrival. The tree keeps every
+port register within 62.5 ps (5%) of the mean arrival of ``core_clk`` in
+``func``.
+
+Clocks and modes
+----------------
+
+==============  =============  ============  ===========  ===================
+Clock           Pin            ``func``      ``shift``    Uncertainty setup /
+                                                          hold
+==============  =============  ============  ===========  ===================
+``core_clk``    south edge     1.25 ns       10 ns        40 / 8 ps
+``reg_clk``     north edge     10 ns         10 ns        300 / 8 ps
+==============  =============  ============  ===========  ===================
+
+``reg_clk`` is asynchronous to ``core_clk``. The modes are ``func`` and
+``shift``. ``scan_en`` is held by case analysis in each mode (0 in ``func``,
+1 in ``shift``) and has no port budget. One ``thp_clock_gate`` per lane sits
+near the ``core_clk`` root for sleep, and synthesis infers further gates on
+enabled register groups. Every gate's test enable is ``scan_en``.
+
+Eight scan chains are balanced within 10% and cross clocks only through a
+lockup latch. No chain ends on a synchronizer's first stage. The reset
+synchronizers stay out of the chains, so that shifting never moves a reset.
+With the reset pins held high they hold their value through a shift.
+
+Resets
+~~~~~~
+
+Each reset input passes through ``thp_reset_sync`` in its own domain, a
+two-stage synchronizer followed by the register that drives the domain's
+synchronous reset. Assertion and release are both synchronized, so no output changes
+except after a clock edge. ``tready``, ``tap_ready`` and ``reg_ack`` are
+registers that fall at the edge at which their domain's synchronized reset
+asserts, and the logic behind them is cleared at the next edge. No port
+therefore accepts a transfer while the logic behind it is in reset. Every
+register resets synchronously, because ASAP7 scan flip-flops have no
+asynchronous reset. The lane gates are forced open during core reset so that
+the reset reaches every lane register. What each reset alone does, and its
+minimum length, is in :doc:`interface`.
+
+Crossings
+~~~~~~~~~
+
+Every value that crosses between ``reg_clk`` and ``core_clk`` is a level held
+in a register of the sending domain. Each bit passes through a two-stage
+``thp_sync``, and the receiving side accepts a word only when two successive
+synchronized samples agree. A word that changes is sampled mixed in at most
+one cycle, so no mixed value is ever accepted, and the last value written is
+always accepted within four cycles of the receiving clock. Counters cross in
+Gray code, so that a sample taken while one counts is the old or the new
+value. There are no toggles and no forced captures, so the state after either
+reset does not depend on the history of writes.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle at 54% starting utilization, sized from the
+first synthesis (see the run table). Data flows west to east in two horizontal
+halves, lane 0 on top.
+
+* Each lane's four SRAMs stand in a row flush with its own edge (lane 0 north,
+  lane 1 south), near the west edge but clear of the ingress registers.
+* Each bank pair faces across a 15 um vertical channel, bank ``2p`` mirrored
+  and bank ``2p + 1`` not, so that both banks' pins face the channel, which
+  holds that pair's interleaver logic and the hold buffers of its pins.
+  Channels under 14 um get no tap cells.
+* The band between the SRAM rows holds the framers, encoders, tap receiver and
+  lane control.
+* The mappers and precoders fill the core east of the SRAM rows, about a third
+  of its width over its full height, each lane's precoder beside its own output
+  pins.
+* The register block sits at the north-east corner under the register pins.
+
+Signals route on M1 to M7. M8 and M9 carry the supply mesh that forms the
+block's supply pins for the top level.
+
+Power
+-----
+
+Power and static IR drop are judged at SS, so 3% is 18.9 mV of 0.63 V. Feed
+points lie on M9 at a 40 um bump pitch for each rail, an assumption about the
+top level that the integration notes state. Each SRAM counts as 1.2 mW
+(estimate, abstract model). The precoders put about two thirds of the cell
+power into the east third of the core, near 3 W/mm2, so the straps are sized
+for that region and checked against the placed power map.
+
+In sleep only the clock root, the lane control, the tap receiver, the
+synchronizers and the register block stay clocked. The idle power is
+estimated at a few percent of full load, against the 15% limit, and a script
+measures it from the sleep and sustained bench runs at the power check's
+corner.
+
+LVT is the primary threshold (flip-flops and clock tree). SLVT is used only
+where the loop needs it, within 25% of cells.
