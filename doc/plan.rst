@@ -109,6 +109,12 @@ symbol bit 0. A frame that ends exactly at the end of slot 2,054 has no pad
 symbol. A close request while no frame is open does nothing. The next frame
 starts at payload slot 0 of a new block.
 
+A block is finished as soon as slot 2,054 is filled, so the trailer never
+waits for the next word. When a frame's words fill slot 2,054 exactly without
+``tlast`` and a close request follows, the frame is still open with no bits
+in the new block. The close then sends a block of pad symbols with trailer 0,
+which tells a receiver that the frame ended with the previous block.
+
 The framer never stalls the line. It stops accepting while its downstream path
 is full, with ``tready`` low.
 
