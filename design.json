@@ -28,8 +28,21 @@
     "top": "pollux_thp_tb",
     "files": ["tests/tb/thp_tb_code.sv", "tests/tb/pollux_thp_tb.sv"],
     "inc": [],
-    "data": [],
-    "plusargs": []
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=sleep",
+      "+test=swaps +seed=3",
+      "+test=taplink +seed=4",
+      "+test=states +seed=5",
+      "+test=lead",
+      "+test=regs +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_reg +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=reset_random +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pollux_model.py",

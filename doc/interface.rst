@@ -49,7 +49,8 @@ Ingress streams
 ``inN_*`` is an AXI4-Stream without side-band signals. A word transfers at a
 ``core_clk`` edge that samples ``inN_tvalid`` and ``inN_tready`` both high.
 ``inN_tready`` is high only while lane N is ``ACTIVE``, its frame is not being
-closed, and its buffers have room. It may fall without a transfer. The source
+closed, the lane has not decided to leave ``ACTIVE`` at the next boundary, and
+its buffers have room. It may fall without a transfer. The source
 must hold a word until it transfers, as AXI4-Stream requires. ``tlast`` closes
 the frame (see :doc:`plan`).
 

@@ -1,7 +1,7 @@
 // Pollux-THP top
 
 module pollux_thp #(
-  parameter int TAPS = 16
+  parameter int TAPS = 20
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -51,6 +51,7 @@ module thp_lane_ctrl (
     logic decision_data;
     logic boundary;
     logic [1:0] state_next;
+    logic [1:0] mode_next;
     logic [7:0] blocks_next;
 
     // Code 3 acts as SLEEP
@@ -70,6 +71,7 @@ module thp_lane_ctrl (
 
     assign boundary = gate_enable & (count == LAST_SYMBOL);
     assign state_next = boundary ? block_mode : state;
+    assign mode_next = (gate_enable & (count == DECISION - 13'd1)) ? decision_state : block_mode;
     assign blocks_next = blocks + 8'd1;
 
     // Gate the take with the live pending flag, so a set that completes two edges before the decision symbol loads is taken
@@ -94,7 +96,8 @@ module thp_lane_ctrl (
             blocks_gray <= '0;
         end else begin
             clear <= 1'b0;
-            accept <= (state_next == ACTIVE) & (requested == ACTIVE);
+            // Stop accepting once the next block is decided to leave ACTIVE, so that block carries no data
+            accept <= (state_next == ACTIVE) & (mode_next == ACTIVE) & (requested == ACTIVE);
 
             // Wake with a clear of the lane units
             if (!gate_enable) begin
