@@ -17,18 +17,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "reg_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pollux_thp_tb",
-    "files": ["tests/tb/thp_tb_code.sv", "tests/tb/pollux_thp_tb.sv"],
+    "files": [
+      "tests/tb/thp_tb_code.sv",
+      "tests/tb/pollux_thp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=sleep",
@@ -47,10 +68,27 @@
   "spec": "doc/plan.rst",
   "model": "model/pollux_model.py",
   "macros": [
-    {"name": "fakeram_256x64", "model": ["tests/models/fakeram_256x64.sv"]}
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tests/models/fakeram_256x64.sv"
+      ]
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/pollux_thp_func.sdc"]},
-  "goal": {"figure": "bench_payload_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/pollux_thp_func.sdc",
+      "flow/pollux_thp_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,47 @@
 include = "signoff/pollux_thp.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/pollux_thp/synth.v"
+odb = "build/pollux_thp/final.odb"
+gds = "build/pollux_thp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pollux_thp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pollux_thp_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tests/models/fakeram_256x64.sv"]
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each into its own thp_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.lane0_request*", "registers.lane1_request*"]
+reason = "CTRL request levels into the core's thp_sync, taken on two agreeing samples"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane0_control.state*", "lane1_control.state*", "lane0_control.blocks_gray*", "lane1_control.blocks_gray*", "tap_receiver.*_gray*"]
+reason = "lane state levels and Gray counts into the register domain's thp_sync, taken on two agreeing samples"
+
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
