@@ -79,8 +79,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "flow/pollux_thp_func.sdc",
-      "flow/pollux_thp_shift.sdc"
+      "flow/pollux_thp_func.sdc"
     ]
   },
   "goal": {

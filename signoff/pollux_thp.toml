@@ -1,4 +1,4 @@
-include = "signoff/pollux_thp.limits.toml"
+include = ["signoff/pollux_thp.limits.toml", "signoff/pollux_thp.sources.toml"]
 design = "design.json"
 
 [files]
