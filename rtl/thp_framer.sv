@@ -42,7 +42,6 @@ module thp_framer (
     logic frame_open;
     logic closing;
     logic ended;
-    logic late_close;
     logic [11:0] slot;
     logic at_trailer;
     logic fill_pair;
@@ -148,7 +147,7 @@ module thp_framer (
     end
 
     // Count an open tready as busy, since a word can still transfer at this edge
-    assign busy = frame_open | closing | ended | late_close | last_in_buffer | (count != '0) | (queue_count != '0)
+    assign busy = frame_open | closing | ended | last_in_buffer | (count != '0) | (queue_count != '0)
                 | port_word | in_tready | (slot != '0) | symbol_valid;
 
     // Sample the port
@@ -225,7 +224,6 @@ module thp_framer (
             at_trailer <= 1'b0;
             fill_pair <= 1'b0;
             ended <= 1'b0;
-            late_close <= 1'b0;
             word_count <= '0;
             pad_state <= SEED;
         end else begin
@@ -251,15 +249,11 @@ module thp_framer (
                 word_count <= word_count + 10'd1;
 
             // Carry a close that meets the trailer into a block of padding, whose trailer of 0 ends the frame
+            // The encoder always takes the trailer at once, so a close never waits at the trailer.
             if (emit & at_trailer)
-                ended <= late_close | (apply_close & (count == '0));
-            else if ((take_data & final_symbol) | (apply_close & (count == '0) & !at_trailer))
+                ended <= apply_close & (count == '0);
+            else if ((take_data & final_symbol) | (apply_close & (count == '0)))
                 ended <= 1'b1;
-
-            if (emit & at_trailer)
-                late_close <= 1'b0;
-            else if (apply_close & (count == '0) & at_trailer)
-                late_close <= 1'b1;
 
             if (!ended)
                 pad_state <= SEED;
@@ -274,6 +268,7 @@ module thp_framer (
             assert (!(port_word & (queue_count == 2'd2) & !load));
             assert (!apply_close | (!last_in_buffer & !ended));
             assert ((count <= 6'd40) & !count[0]);
+            assert (!at_trailer | emit);
         end
     end
 

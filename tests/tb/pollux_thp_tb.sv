@@ -523,6 +523,12 @@ module pollux_thp_tb;
           fail($sformatf("%s data block at edge %0d: frame closed after word %0d (accepted at edge %0d), which has no tlast, with no request to leave ACTIVE",
                          lane_name(lane), start, last_word, accepted_edge[lane][last_word]));
         end
+
+        // A block is finished with slot 2054, so a frame that fills it without tlast is still open there
+        if (payload == PAYLOAD_BITS) begin
+          fail($sformatf("%s data block at edge %0d: frame without tlast ends with slot %0d under trailer %0d, expected 1023 and a block of padding with trailer 0",
+                         lane_name(lane), start, PAYLOAD_SLOTS - 1, trailer));
+        end
       end
 
       // Zero fill and pad symbols
@@ -1981,6 +1987,47 @@ module pollux_thp_tb;
     end
   endtask
 
+  // Send a frame without tlast that stops one word short of the end of slot 2054
+  task automatic fill_to_slot_end(input int lane);
+    int waited;
+    source_from_file[lane] = 0;
+    frame_min[lane] = 0;
+    frame_max[lane] = 0;
+    frame_left[lane] = 0;
+    source_budget[lane] = 16 * PAYLOAD_BITS / 32 - 1;
+    source_mode[lane] = 1;
+    waited = 0;
+    while ((source_budget[lane] != 0 || source_valid[lane]) && waited < 20 * BLOCK_SYMBOLS) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    source_mode[lane] = 0;
+    if (waited >= 20 * BLOCK_SYMBOLS) fail($sformatf("%s did not take the frame's words within 20 blocks", lane_name(lane)));
+  endtask
+
+  // Offer the last word two cycles after CTRL takes the request, so the close meets the word's bits in the framer.
+  // The request reaches lane control about five core cycles after reg_ack rises, and the bits need six to leave.
+  task automatic close_at_slot_end(input int lane, input int state);
+    longint acked;
+    wait_cycles(40);
+    fork
+      request_lane(lane, state);
+    join_none
+    @(posedge reg_ack);
+    acked = cycle;
+    repeat (2) @(negedge core_clk);
+    source_budget[lane] = 1;
+    source_mode[lane] = 1;
+    wait_cycles(20);
+    source_mode[lane] = 0;
+    if (!source_valid[lane]) begin
+      note($sformatf("%s took the word that fills slot %0d at edge %0d, %0d cycles after reg_ack rose",
+                     lane_name(lane), PAYLOAD_SLOTS - 1, accepted_edge[lane][$], accepted_edge[lane][$] - acked));
+    end else begin
+      note($sformatf("%s refused the word that fills slot %0d, so the request closed the frame first", lane_name(lane), PAYLOAD_SLOTS - 1));
+    end
+  endtask
+
   task automatic test_lead();
     write_ctrl(ACTIVE, ACTIVE);
     wait_running(0, 200);
@@ -1990,6 +2037,16 @@ module pollux_thp_tb;
       lead_lane(1);
     join
     wait_blocks(0, 1);
+
+    note("both lanes fill a frame to the end of a block and leave ACTIVE just after its last word");
+    fork
+      fill_to_slot_end(0);
+      fill_to_slot_end(1);
+    join
+    close_at_slot_end(0, SLEEP);
+    close_at_slot_end(1, TRAIN);
+    wait_asleep(0, 6 * BLOCK_SYMBOLS);
+    wait_kind(1, KIND_TRAIN, 6);
     drain_lanes(4);
     read_counters();
   endtask
