@@ -18,6 +18,9 @@ buffer_ports -buffer_cell $buffer_cell
 
 # Place globally with timing and routability in view
 global_placement -timing_driven -routability_driven -density 0.62
+
+# Stitch the scan chains by location
+source $flow_dir/stitch.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

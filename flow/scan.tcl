@@ -5,8 +5,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap every flop for its scan twin, except the reset synchronizers
 # SDFH holds the same inverted state as DFFHQN, so QN keeps its polarity.
-# Scan-in is joined to D until the chains are stitched, which leaves each
-# flop's function unchanged in both modes.
+# Scan-in is joined to D until the chains are stitched after global
+# placement, which leaves each flop's function unchanged in both modes.
 set reset_syncs [module_instances thp_reset_sync*]
 set swapped 0
 set kept 0
@@ -67,8 +67,29 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates joined to scan_en"
 
-# Remove the tie cells left without a load
-foreach net [lsort -unique $ties] {
+# Free the scan outputs for the chains
+# Their RTL ties them low. The stitching after global placement joins each
+# to the end of its chain.
+foreach bit {0 1 2 3 4 5 6 7} {
+  set port [$block findBTerm scan_out\[$bit\]]
+  set net [$port getNet]
+  if {$net ne "NULL"} {
+    $port disconnect
+    lappend ties $net
+  }
+}
+
+# Remove the tie cells and buffers left without a load
+set pending {}
+foreach net $ties {
+  lappend pending [$net getName]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
   set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
@@ -78,10 +99,17 @@ foreach net [lsort -unique $ties] {
       incr loads
     }
   }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach driver $drivers {
-      odb::dbInst_destroy $driver
-    }
-    odb::dbNet_destroy $net
+  if {$loads} {
+    continue
   }
+  foreach driver $drivers {
+    foreach iterm [$driver getITerms] {
+      set input [$iterm getNet]
+      if {[$iterm isInputSignal] && $input ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+        lappend pending [$input getName]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
 }

@@ -1,10 +1,14 @@
 include = ["signoff/pollux_thp.limits.toml", "signoff/pollux_thp.sources.toml"]
 design = "design.json"
 
+# The build folder, which make sets as BUILD_DIR
+[vars]
+build = "build/pollux_thp"
+
 [files]
-synth = "build/pollux_thp/synth.v"
-odb = "build/pollux_thp/final.odb"
-gds = "build/pollux_thp/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -45,3 +49,9 @@ reason = "lane state levels and Gray counts into the register domain's thp_sync,
 workload = "test=workload"
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
+
+# Lockup latches where a scan chain passes from core_clk to reg_clk flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock domains, open only in shift"
