@@ -41,9 +41,9 @@ R8     minor      The data-or-idle choice cannot be made at the         Decision
 R9     minor      Three states that reach each other cannot be          Lane state returns as a level word accepted on two    ``states`` (status reads during
                   Gray-coded, so a status read can return a state the   agreeing samples.                                     every change)
                   lane never held.
-R10    minor      ``core_rst_n`` falls just before an edge with a       Ready and acknowledge are registers that fall at the  ``reset_phases``
-                  transfer pending, and the framer loses an accepted    edge at which the synchronized reset asserts. The
-                  word. ``reg_ack`` can stay high 10 ns into reset.     logic clears from the next edge.
+R10    minor      ``core_rst_n`` falls just before an edge with a       Ready and acknowledge are registers that fall at the  ``reset_core``, ``reset_reg``,
+                  transfer pending, and the framer loses an accepted    edge at which the synchronized reset asserts. The     ``reset_random``, four-state
+                  word. ``reg_ack`` can stay high 10 ns into reset.     logic clears from the next edge.                      reset check
 R11    minor      3% of 0.70 V was used, where every target is at SS    Power and IR judged at SS, 18.9 mV.                   IR drop check at SS
                   and 3% of 0.63 V is 18.9 mV.
 R12    minor      ``scan_en`` was given a port budget that the limits   Held by case analysis in each mode, no budget.        Early sign-off run of both modes
@@ -62,7 +62,7 @@ S1     serious    A sleep request after 100 words of a 300-word         The last
                   packet pads the block, and nothing on the line        1,023 or the number of words ending in the block.     ``workload`` (3,022 Mb/s
                   marks the padding. A receiver takes 200 words of      Payload is 3,022.06 Mb/s.                             ceiling)
                   padding as packet data.
-S2     serious    ``in0_tready`` falls through an asynchronous reset    Reset assertion is synchronized too. Ready and        ``reset_phases``, SDC output
+S2     serious    ``in0_tready`` falls through an asynchronous reset    Reset assertion is synchronized too. Ready and        ``reset_core``, SDC output
                   gate 10 ps before the neighbour's edge, so the        acknowledge change only after a clock edge, within    budgets
                   neighbour's state flops disagree.                     their output budgets.
 S3     serious    Two lane-state changes within one ``reg_clk``         Lane state returns as a level with two-sample         ``states`` (two changes within

@@ -133,20 +133,20 @@ Addresses are byte addresses and every register is 32 bits. An address not
 listed reads 0 and ignores writes, and is still acknowledged. Bits not listed
 read 0.
 
-=========  ===============  ======  ===========  ============================================
-Address    Name             Access  Reset        Fields
-=========  ===============  ======  ===========  ============================================
-0x0000     ``ID``           RO      0x5448_01TT  [31:16] 0x5448, [15:8] version 1,
-                                                 [7:0] ``TAPS``
-0x0004     ``CTRL``         RW      0           [1:0] ``LANE0_REQ``, [5:4] ``LANE1_REQ``
-0x0008     ``STATUS``       RO      0           [1:0] ``LANE0_STATE``, [5:4] ``LANE1_STATE``
-0x000C     ``SCRATCH``      RW      0           [31:0] free for software
-0x0010     ``LANE0_BLOCKS`` RO      0           [7:0] data blocks sent on lane 0, modulo 256
-0x0014     ``LANE1_BLOCKS`` RO      0           [7:0] data blocks sent on lane 1, modulo 256
-0x0018     ``TAP_EVENTS``   RO      0           [7:0] ``DROPPED``, [15:8] ``REPLACED``,
-                                                 [23:16] ``APPLIED0``, [31:24] ``APPLIED1``,
-                                                 each modulo 256
-=========  ===============  ======  ===========  ============================================
+==========  ==================  ======  ============  ============================================
+Address     Name                Access  Reset         Fields
+==========  ==================  ======  ============  ============================================
+0x0000      ``ID``              RO      0x5448_01TT   [31:16] 0x5448, [15:8] version 1,
+                                                      [7:0] ``TAPS``
+0x0004      ``CTRL``            RW      0             [1:0] ``LANE0_REQ``, [5:4] ``LANE1_REQ``
+0x0008      ``STATUS``          RO      0             [1:0] ``LANE0_STATE``, [5:4] ``LANE1_STATE``
+0x000C      ``SCRATCH``         RW      0             [31:0] free for software
+0x0010      ``LANE0_BLOCKS``    RO      0             [7:0] data blocks sent on lane 0, modulo 256
+0x0014      ``LANE1_BLOCKS``    RO      0             [7:0] data blocks sent on lane 1, modulo 256
+0x0018      ``TAP_EVENTS``      RO      0             [7:0] ``DROPPED``, [15:8] ``REPLACED``,
+                                                      [23:16] ``APPLIED0``, [31:24] ``APPLIED1``,
+                                                      each modulo 256
+==========  ==================  ======  ============  ============================================
 
 State and request codes are 0 ``SLEEP``, 1 ``ACTIVE``, 2 ``TRAIN``. A request
 of 3 is stored and read back but acts as ``SLEEP``. ``LANEN_STATE`` is the

@@ -360,15 +360,15 @@ alike, so it adds no skew there.
 Ports
 ~~~~~
 
-=====================================  ==========  =============  ==================
-Interface                              Edge        Clock          External delay
-=====================================  ==========  =============  ==================
-``inN_tdata/tvalid/tlast``, ``inN_tready``  west        ``core_clk``   500 ps in and out
-``tap_*``                              west        ``core_clk``   625 ps in and out
-``outN_sym``, ``outN_en``              east        ``core_clk``   560 ps out
-``reg_*``                              north       ``reg_clk``    5 ns in and out
-``scan_in``, ``scan_out``              south       own chain      30% of the period
-=====================================  ==========  =============  ==================
+==========================================  ======  ============  ==================
+Interface                                   Edge    Clock         External delay
+==========================================  ======  ============  ==================
+``inN_tdata/tvalid/tlast``, ``inN_tready``  west    core_clk      500 ps in and out
+``tap_*``                                   west    core_clk      625 ps in and out
+``outN_sym``, ``outN_en``                   east    core_clk      560 ps out
+``reg_*``                                   north   reg_clk       5 ns in and out
+``scan_in``, ``scan_out``                   south   own chain     30% of the period
+==========================================  ======  ============  ==================
 
 Every input goes into a register beside its pin, and every output comes from
 one, so each port path has the rest of the period (750 ps for the ingress,
