@@ -11,16 +11,20 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+PYTHON_EXE ?= python3
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/platform.tcl flow/setup.tcl flow/report.tcl
 
-.PHONY: synth floorplan place cts check-floorplan early ci clean
+.PHONY: synth floorplan place cts route final gds timing picture sources check-floorplan early ci clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
+gds: $(BUILD_DIR)/final.gds
 
 # Redo a stage when the content of its inputs changes, not their dates.
 # Each stage depends on a stamp that holds its inputs' checksums and is
@@ -40,9 +44,15 @@ $(STAMPS)/synth.md5: $(RTL) flow/synth.tcl flow/platform.tcl FORCE
 $(STAMPS)/floorplan.md5: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
     flow/power_grid.tcl flow/scan.tcl $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/place.md5: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+$(STAMPS)/place.md5: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/stitch.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/cts.md5: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+	$(stamp)
+$(STAMPS)/route.md5: $(BUILD_DIR)/cts.odb flow/route.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+	$(stamp)
+$(STAMPS)/final.md5: $(BUILD_DIR)/route.odb flow/finish.tcl $(SETUP) FORCE
+	$(stamp)
+$(STAMPS)/gds.md5: $(BUILD_DIR)/final.odb flow/stream.py FORCE
 	$(stamp)
 
 # Synthesis
@@ -69,6 +79,36 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
+# Global route, repair, detailed route and antenna check
+$(BUILD_DIR)/route.odb: $(STAMPS)/route.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Fill and the final database, DEF and netlist
+$(BUILD_DIR)/final.odb: $(STAMPS)/final.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+
+# Stream the final DEF with the kit's cell layouts
+$(BUILD_DIR)/final.gds: $(STAMPS)/gds.md5
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/stream.log
+
+# Time the final database in each mode on extracted wires
+timing: $(BUILD_DIR)/final.odb
+	@mkdir -p $(LOGS)
+	for mode in func shift; do \
+	  MODE=$$mode DATABASE=$(BUILD_DIR)/final.odb $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log || exit 1; \
+	done
+
+# Draw the final layout
+picture: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.gds doc/layout.png
+
+# Feed points of the IR check, on M9 at the bump pitch (generated, committed)
+sources: $(BUILD_DIR)/floorplan.odb
+	DATABASE=$< OUTPUT=signoff/$(DESIGN).sources.toml $(OPENROAD) flow/bumps.tcl
+
 # Hold the placed design to the floorplan rules
 check-floorplan: $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -87,3 +127,63 @@ ci:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Scan shift simulation of the latest netlist
+SCAN_NETLIST ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BUILD_DIR)/place.v)
+
+.PHONY: scan-sim
+scan-sim: $(filter %/place.v,$(SCAN_NETLIST))
+	@mkdir -p $(LOGS)
+	$(PYTHON) tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --work $(BUILD_DIR)/scan_sim 2>&1 | tee $(LOGS)/scan_sim.log
+
+$(STAMPS)/place_netlist.md5: $(BUILD_DIR)/place.odb FORCE
+	$(stamp)
+
+$(BUILD_DIR)/place.v: $(STAMPS)/place_netlist.md5
+	@mkdir -p $(LOGS)
+	echo 'read_db $(BUILD_DIR)/place.odb; write_verilog $@' > $(BUILD_DIR)/write_place_netlist.tcl
+	$(OPENROAD) $(BUILD_DIR)/write_place_netlist.tcl 2>&1 | tee $(LOGS)/place_netlist.log
+
+# Project's own sign-off checks
+# Each reads what the build has made and builds nothing. The netlist and
+# databases move to the final layout once it exists.
+OWN_DIR ?= $(BUILD_DIR)/own_checks
+VT_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/synth.v)
+OWN_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/place.odb)
+CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/cts.odb)
+OWN_CHECKS := reset-check vt-mix loop-slack clock-tree idle-power
+
+export OWN_DIR
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+reset-check:
+	@mkdir -p $(OWN_DIR)
+	OUT_DIR=$(OWN_DIR)/reset_check scripts/reset_check.sh 2>&1 | tee $(OWN_DIR)/reset_check.log
+
+vt-mix:
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/vt_mix.py $(VT_NETLIST) 2>&1 | tee $(OWN_DIR)/vt_mix.log
+
+loop-slack:
+	DATABASE=$(OWN_DATABASE) scripts/run_openroad.sh loop_slack scripts/loop_slack.tcl
+
+clock-tree:
+	@status=0; \
+	for mode in func shift; do \
+	  DATABASE=$(CLOCK_DATABASE) MODE=$$mode LOG_NAME=clock_tree_$$mode \
+	    scripts/run_openroad.sh clock_tree scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+idle-power:
+	@mkdir -p $(OWN_DIR)
+	DATABASE=$(OWN_DATABASE) $(PYTHON) scripts/idle_power.py 2>&1 | tee $(OWN_DIR)/idle_power.log

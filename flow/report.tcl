@@ -39,6 +39,9 @@ proc report_stage {stage} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
