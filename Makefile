@@ -16,7 +16,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/platform.tcl flow/setup.tcl flow/report.tcl
 
-.PHONY: synth floorplan place cts route final gds timing picture sources check-floorplan early ci clean
+.PHONY: synth floorplan place cts route final gds timing picture floorplan-picture sources check-floorplan early ci clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -104,6 +104,11 @@ timing: $(BUILD_DIR)/final.odb
 # Draw the final layout
 picture: $(BUILD_DIR)/final.gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.gds doc/layout.png
+
+# Floorplan picture of the placed database, one colour per unit (generated, committed)
+floorplan-picture: $(BUILD_DIR)/place.odb
+	DATABASE=$< OUTPUT=$(BUILD_DIR)/cells.txt $(OPENROAD) flow/dump_cells.tcl
+	$(PYTHON) flow/floorplan_picture.py $(BUILD_DIR)/cells.txt doc/layout.png
 
 # Feed points of the IR check, on M9 at the bump pitch (generated, committed)
 sources: $(BUILD_DIR)/floorplan.odb

@@ -16,4 +16,6 @@ c39924f    20      synthesis   \-         \-      \-        \-        \-        
 c39924f    16      placement   +244.7     0       -15.7     \-        244.7/494.9  \-      41,819  5,746     02
 c5c30c4    20      synthesis   \-         \-      \-        \-        \-           \-      47,432  6,138     01
 c5c30c4    20      placement   +199.4     0       -15.0     \-        199.4/435.1  \-      47,404  6,546     03
+8ca53b9    20      clock tree  +194.5     0       +10.8     \-        194.5/427.7  \-      50,678  6,924     04
+8ca53b9    20      placement   +182.5     0       -12.1     \-        182.5/443.5  \-      47,330  6,535     05
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========

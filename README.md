@@ -1,0 +1,76 @@
+# Pollux-THP
+
+Pollux-THP is the dual-lane forward-channel transmit datapath of an automotive
+camera serializer: for each lane an AXI4-Stream framer, an RS(544,514) encoder
+over GF(2^10), a four-codeword interleaver through SRAM, a PAM-16 mapper and a
+Tomlinson-Harashima precoder with `TAPS` = 20 feedback taps that arrive from
+the back-channel receiver. It is hardened as one flat ASAP7 block,
+`pollux_thp`, at 800 MHz, with eight 256x64 SRAMs.
+
+![Placed floorplan, one colour per unit, SRAMs in grey](doc/layout.png)
+
+The picture is the placed floorplan of run 05 (`make floorplan-picture`):
+lane 0 above, lane 1 below, SRAM rows on the north and south edges, the
+precoders in the east and the register block in the north-east corner.
+
+## Targets and results
+
+Figures are from commit `8ca53b9` unless a row names another run: the bench
+and mutants from `signoff run --only lock,design,bench,mutants`, coverage from
+`--only coverage`, layout figures from the flow in `build/pollux_thp` (runs 03
+and 04 of `runs/runs.rst`). Nothing below is signed off: the whole sign-off
+run has not yet been made on a routed layout.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Payload rate, slower lane | at least 3,020 Mb/s | 3,022.06 Mb/s | bench `+test=workload` (FIGURE `payload_mbps`) |
+| Bench, twelve runs | all pass | all pass, 8.9 s | `signoff --only bench` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
+| Cells | about 48,000 (ceiling 96,000) | 47,432 synthesized, 47,404 placed with taps | run 03 |
+| Core clock | 800 MHz at SS, 5% OCV | setup WNS +194.5 ps after the clock tree | run 04, own timing |
+| Loop slack (one-tap loop, Y to D) | met, no exception | +194.5 ps, +427.7 ps after the clock tree | run 04, `make loop-slack` |
+| Hold at FF | met | +10.8 ps after the clock tree | run 04 |
+| SLVT share | at most 25% | 0.2% after the clock tree | run 04 |
+| Idle to full-load cell power | at most 15% | 11.1% (placed database, RTL activity) | `make idle-power` |
+| Scan | 8 chains within 10% | 792 to 797 flops, 0.6% apart | `make scan-sim` on the placed netlist |
+| Utilization | 54% at start, 1.5:1 | 54.0% at synthesis, 57.0% after the clock tree | run 03, run 04 |
+| Static IR drop at SS | 3% per rail | not measured yet | |
+| Routing, DRC, LVS | clean | not finished | |
+
+## Status
+
+Closed: the specification and interface (`doc/`), the review table for both
+reviews of the plan, the bit-exact model, the full RTL at `TAPS` = 20, the
+self-checking testbench with every run passing, mutants and coverage, the
+constraints of both modes, and the flow through placement and the clock tree
+on the designed floorplan. CI runs `make ci`.
+
+Open, each listed in `signoff/pending`: routing, fill and GDS of the final
+netlist with scan chains, the whole sign-off run in both modes (timing with
+extracted parasitics, power, IR drop, DRC, LVS, equivalence, crossings,
+gate-level simulation), the views for the top level, and RTL freeze.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-test, case files, `signoff` on lock, design, bench and mutants, the flow through placement, the floorplan rules and early sign-off |
+| `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each from the previous stage's database in `build/pollux_thp` |
+| `make signoff` | the whole flow from a clean checkout to GDS, then the sign-off command and the project's own checks |
+
+The flow needs these installed tools: `signoff` (the project's sign-off
+command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. `build/` should be a link to a folder outside the checkout.
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table, integration notes |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | bit-exact Python reference model, its self-test and the generator of `tests/cases/` |
+| `tests/` | testbench, SRAM simulation model, generated cases, scan simulation |
+| `flow/` | constraints by mode and the Tcl flow, one file per stage |
+| `scripts/` | the project's own checks that the sign-off command does not make |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table and records of the runs that decided something |
