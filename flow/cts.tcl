@@ -202,6 +202,10 @@ foreach round {1 2 3} {
       [expr {$offset * 1e12}] [$buffer getName] [$choice getName]]
   }
 
+  # Refresh the parasitics that the odb edits above left stale, or
+  # insert_buffer stops with EST-0104
+  estimate_parasitics -placement
+
   dict for {net_name entries} $early {
     set offset 0.0
     set loads {}
