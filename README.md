@@ -15,10 +15,11 @@ precoders in the east and the register block in the north-east corner.
 
 ## Targets and results
 
-Figures are from commit `8ca53b9` unless a row names another run: the bench
-and mutants from `signoff run --only lock,design,bench,mutants`, coverage from
-`--only coverage`, layout figures from the flow in `build/pollux_thp` (runs 03
-and 04 of `runs/runs.rst`). Nothing below is signed off: the whole sign-off
+Function figures are from `signoff run --only lock,design,bench,mutants` at
+commit `8ca53b9` and `--only coverage` at `c5c30c4` plus the bench of
+`8ca53b9`. Layout figures name their run in `runs/runs.rst`: run 05 is the
+placement with the scan chains stitched and run 06 its clock tree (commit
+`994c766`). Nothing below is signed off: the whole sign-off
 run has not yet been made on a routed layout.
 
 | Target | Limit | Measured | Source |
@@ -27,14 +28,14 @@ run has not yet been made on a routed layout.
 | Bench, twelve runs | all pass | all pass, 8.9 s | `signoff --only bench` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
-| Cells | about 48,000 (ceiling 96,000) | 47,432 synthesized, 47,404 placed with taps | run 03 |
-| Core clock | 800 MHz at SS, 5% OCV | setup WNS +194.5 ps after the clock tree | run 04, own timing |
-| Loop slack (one-tap loop, Y to D) | met, no exception | +194.5 ps, +427.7 ps after the clock tree | run 04, `make loop-slack` |
-| Hold at FF | met | +10.8 ps after the clock tree | run 04 |
-| SLVT share | at most 25% | 0.2% after the clock tree | run 04 |
-| Idle to full-load cell power | at most 15% | 11.1% (placed database, RTL activity) | `make idle-power` |
-| Scan | 8 chains within 10% | 792 to 797 flops, 0.6% apart | `make scan-sim` on the placed netlist |
-| Utilization | 54% at start, 1.5:1 | 54.0% at synthesis, 57.0% after the clock tree | run 03, run 04 |
+| Cells | about 48,000 (ceiling 96,000) | 47,458 synthesized, 47,330 placed with taps | run 05 |
+| Core clock | 800 MHz at SS, 5% OCV | setup WNS +171.2 ps after the clock tree (estimated wires) | run 06 |
+| Loop slack (one-tap loop, Y to D) | met, no exception | +171.2 ps, +418.0 ps after the clock tree | run 06 |
+| Hold at FF | met | +13.0 ps after the clock tree | run 06 |
+| SLVT share | at most 25% | 0.2% after the clock tree | run 06 |
+| Idle to full-load cell power | at most 15% | 11.1% (placed database of run 03, RTL activity mapped on the netlist) | `make idle-power` |
+| Scan | 8 chains within 10% | 792 to 797 flops, 0.6% apart, shift simulation passes | run 05, `make scan-sim` on the placed netlist |
+| Utilization | 54% at start, 1.5:1 | 54.0% at synthesis, 57.6% after the clock tree | run 05, run 06 |
 | Static IR drop at SS | 3% per rail | not measured yet | |
 | Routing, DRC, LVS | clean | not finished | |
 
