@@ -127,7 +127,7 @@ PYTHON ?= python3
 ci:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/generate_cases.py --check
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	$(MAKE) place check-floorplan early
 
 clean:

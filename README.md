@@ -16,8 +16,7 @@ precoders in the east and the register block in the north-east corner.
 ## Targets and results
 
 Function figures are from `signoff run --only lock,design,bench,mutants` at
-commit `8ca53b9` and `--only coverage` at `c5c30c4` plus the bench of
-`8ca53b9`. Layout figures name their run in `runs/runs.rst`: run 05 is the
+commit `8ca53b9` and `--only coverage` at `994c766`. Layout figures name their run in `runs/runs.rst`: run 05 is the
 placement with the scan chains stitched and run 06 its clock tree (commit
 `994c766`). Nothing below is signed off: the whole sign-off
 run has not yet been made on a routed layout.
@@ -56,7 +55,7 @@ gate-level simulation), the views for the top level, and RTL freeze.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case files, `signoff` on lock, design, bench and mutants, the flow through placement, the floorplan rules and early sign-off |
+| `make ci` | the test command: model self-test, case files, `signoff` on lock, design, bench, mutants and coverage, the flow through placement, the floorplan rules and early sign-off |
 | `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each from the previous stage's database in `build/pollux_thp` |
 | `make signoff` | the whole flow from a clean checkout to GDS, then the sign-off command and the project's own checks |
 
