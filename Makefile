@@ -103,7 +103,7 @@ timing: $(BUILD_DIR)/final.odb
 
 # Draw the final layout
 picture: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.gds doc/layout.png
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.gds doc/final_layout.png
 
 # Floorplan picture of the placed database, one colour per unit (generated, committed)
 floorplan-picture: $(BUILD_DIR)/place.odb
