@@ -16,12 +16,13 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/platform.tcl flow/setup.tcl flow/report.tcl
 
-.PHONY: synth floorplan place cts route final gds timing picture floorplan-picture sources check-floorplan early ci clean
+.PHONY: synth floorplan place cts groute route final gds timing picture floorplan-picture sources check-floorplan early ci clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
+groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
@@ -48,7 +49,9 @@ $(STAMPS)/place.md5: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/stitch.tcl f
 	$(stamp)
 $(STAMPS)/cts.md5: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/route.md5: $(BUILD_DIR)/cts.odb flow/route.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+$(STAMPS)/groute.md5: $(BUILD_DIR)/cts.odb flow/groute.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+	$(stamp)
+$(STAMPS)/route.md5: $(BUILD_DIR)/groute.odb flow/route.tcl $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/final.md5: $(BUILD_DIR)/route.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
@@ -79,7 +82,12 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-# Global route, repair, detailed route and antenna check
+# Global route and repair on the routed estimate
+$(BUILD_DIR)/groute.odb: $(STAMPS)/groute.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+
+# Detailed route and antenna check
 $(BUILD_DIR)/route.odb: $(STAMPS)/route.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
