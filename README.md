@@ -32,7 +32,8 @@ run has not yet been made on a routed layout.
 | Loop slack (one-tap loop, Y to D) | met, no exception | +171.2 ps, +418.0 ps after the clock tree | run 06 |
 | Hold at FF | met | +13.0 ps after the clock tree | run 06 |
 | SLVT share | at most 25% | 0.2% after the clock tree | run 06 |
-| Idle to full-load cell power | at most 15% | 11.1% (placed database of run 03, RTL activity mapped on the netlist) | `make idle-power` |
+| Idle to full-load cell power | at most 15% | 11.3%: 1.20 of 10.59 mW (placed database of run 05, RTL activity mapped on the netlist) | `make own-checks` |
+| Four-state reset check, Vt mix, clock tree by mode | pass | pass | `make own-checks`, run 05 and 06 |
 | Scan | 8 chains within 10% | 792 to 797 flops, 0.6% apart, shift simulation passes | run 05, `make scan-sim` on the placed netlist |
 | Utilization | 54% at start, 1.5:1 | 54.0% at synthesis, 57.6% after the clock tree | run 05, run 06 |
 | Static IR drop at SS | 3% per rail | not measured yet | |
