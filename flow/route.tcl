@@ -9,7 +9,8 @@ file mkdir $reports
 
 # Route in detail on the layers of the global route
 # M1 carries only the cells' own pins and their access vias.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
 set markers [detailed_route_num_drvs]
 puts "route: $markers violations after detailed routing"
 
