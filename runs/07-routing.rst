@@ -1,0 +1,34 @@
+Routing
+=======
+
+Global routing
+--------------
+
+Global routing of the stitched netlist (``build/final``, after run 06) on M2
+to M7, with the clock nets on M4 to M7 and a layer adjustment of 0.25, ended
+with no overflow. Repair on the routed estimate followed::
+
+    groute: setup WNS 139.0 ps, TNS 0.0 ps at SS; hold WNS 8.6 ps at FF
+    groute: lane1_precoder loop slack at SS: T_1 loop (Y to Y) 139.0 ps, Y to D 387.3 ps, D to Y 435.9 ps
+
+On the same scripts the unstitched netlist of run 04 used 31.3% of M2, 20.1%
+of M3 and 11.0% of M4, and its detailed routing went from 16,862 violations
+after the first pass to none after 1 hour 19 minutes at 8 threads, with no
+antenna violation (the ASAP7 technology LEF states no antenna rule). That
+database was lost: the routing script was edited while the run was reading
+it and stopped after the detailed route with "invalid command name r_step",
+so make deleted its output.
+
+Detailed routing
+----------------
+
+Global and detailed routing were then split into stages of their own, so the
+detailed route restarts from the saved global route. The first attempt of the
+new stage stopped at once::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now sets the layers with ``set_routing_layers`` and ran at 12
+threads. After the first pass it had 13,722 violations, and it was still
+running when these records were written, so no routed figure of the stitched
+netlist is recorded yet.
