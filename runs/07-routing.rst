@@ -29,6 +29,17 @@ new stage stopped at once::
     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
 
 The stage now sets the layers with ``set_routing_layers`` and ran at 12
-threads. After the first pass it had 13,722 violations, and it was still
-running when these records were written, so no routed figure of the stitched
-netlist is recorded yet.
+threads from 00:30 to 01:24::
+
+    [INFO DRT-0199]   Number of violations = 13722.
+    [INFO DRT-0199]   Number of violations = 1554.
+    [INFO DRT-0199]   Number of violations = 1045.
+    [INFO DRT-0199]   Number of violations = 46.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    route: 0 violations after detailed routing
+
+The router's own checker and ``check_antennas`` found nothing, and both
+supply nets are connected. Fill, the final database and the GDS were started
+after it. Timing on extracted parasitics and the whole sign-off run have not
+been made on this database.

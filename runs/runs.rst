@@ -19,5 +19,6 @@ c5c30c4    20      placement   +199.4     0       -15.0     \-        199.4/435.
 8ca53b9    20      clock tree  +194.5     0       +10.8     \-        194.5/427.7  \-      50,678  6,924     04
 8ca53b9    20      placement   +182.5     0       -12.1     \-        182.5/443.5  \-      47,330  6,535     05
 994c766    20      clock tree  +171.2     0       +13.0     \-        171.2/418.0  \-      52,601  7,064     06
-994c766    20      global rt   +139.0     0       +8.6      0         139.0/387.3  \-      \-      \-        07
+994c766    20      groute      +139.0     0       +8.6      0         139.0/387.3  \-      \-      \-        07
+1a4d536    20      route       \-         \-      \-        0         \-           0       \-      \-        07
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========

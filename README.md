@@ -37,7 +37,8 @@ run has not yet been made on a routed layout.
 | Scan | 8 chains within 10% | 792 to 797 flops, 0.6% apart, shift simulation passes | run 05, `make scan-sim` on the placed netlist |
 | Utilization | 54% at start, 1.5:1 | 54.0% at synthesis, 57.6% after the clock tree | run 05, run 06 |
 | Static IR drop at SS | 3% per rail | not measured yet | |
-| Routing, DRC, LVS | clean | not finished | |
+| Detailed routing | no violation | 0 violations, no antenna violation, 217 mm of wire (estimated-wire timing only) | run 07 |
+| DRC, LVS, extracted timing | clean, met | not run | |
 
 ## Status
 
@@ -47,8 +48,9 @@ self-checking testbench with every run passing, mutants and coverage, the
 constraints of both modes, and the flow through placement and the clock tree
 on the designed floorplan. CI runs `make ci`.
 
-Open, each listed in `signoff/pending`: routing, fill and GDS of the final
-netlist with scan chains, the whole sign-off run in both modes (timing with
+Open, each listed in `signoff/pending`: fill and GDS of the routed netlist
+with scan chains (detailed routing ended with no violation, run 07), the whole
+sign-off run in both modes (timing with
 extracted parasitics, power, IR drop, DRC, LVS, equivalence, crossings,
 gate-level simulation), the views for the top level, and RTL freeze.
 
