@@ -40,6 +40,8 @@ threads from 00:30 to 01:24::
     route: 0 violations after detailed routing
 
 The router's own checker and ``check_antennas`` found nothing, and both
-supply nets are connected. Fill, the final database and the GDS were started
-after it. Timing on extracted parasitics and the whole sign-off run have not
-been made on this database.
+supply nets are connected. ``make final`` then placed 304,537 fill cells and
+wrote the final database, DEF, netlist and GDS (the SRAM cells stream empty,
+since the kit has no layout of them), and ``make picture`` drew
+``doc/final_layout.png``. Timing on extracted parasitics and the whole
+sign-off run have not been made on this database.

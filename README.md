@@ -48,9 +48,9 @@ self-checking testbench with every run passing, mutants and coverage, the
 constraints of both modes, and the flow through placement and the clock tree
 on the designed floorplan. CI runs `make ci`.
 
-Open, each listed in `signoff/pending`: fill and GDS of the routed netlist
-with scan chains (detailed routing ended with no violation, run 07), the whole
-sign-off run in both modes (timing with
+The routed layout of run 07, with fill, streamed to GDS, is drawn in
+`doc/final_layout.png` (`make picture`). Open, each listed in
+`signoff/pending`: the whole sign-off run in both modes (timing with
 extracted parasitics, power, IR drop, DRC, LVS, equivalence, crossings,
 gate-level simulation), the views for the top level, and RTL freeze.
 
