@@ -16,7 +16,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 LOGS := $(BUILD_DIR)/logs
 SETUP := flow/platform.tcl flow/setup.tcl flow/report.tcl
 
-.PHONY: synth floorplan place cts groute route final gds timing picture floorplan-picture sources check-floorplan early ci clean
+.PHONY: synth floorplan place cts groute route eco final gds timing picture floorplan-picture sources check-floorplan early ci signoff clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -24,6 +24,7 @@ place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 groute: $(BUILD_DIR)/groute.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds
 gds: $(BUILD_DIR)/final.gds
 
@@ -53,7 +54,9 @@ $(STAMPS)/groute.md5: $(BUILD_DIR)/cts.odb flow/groute.tcl flow/$(DESIGN)_func.s
 	$(stamp)
 $(STAMPS)/route.md5: $(BUILD_DIR)/groute.odb flow/route.tcl $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/final.md5: $(BUILD_DIR)/route.odb flow/finish.tcl $(SETUP) FORCE
+$(STAMPS)/eco.md5: $(BUILD_DIR)/route.odb flow/eco.tcl $(SETUP) FORCE
+	$(stamp)
+$(STAMPS)/final.md5: $(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/gds.md5: $(BUILD_DIR)/final.odb flow/stream.py FORCE
 	$(stamp)
@@ -91,6 +94,11 @@ $(BUILD_DIR)/groute.odb: $(STAMPS)/groute.md5
 $(BUILD_DIR)/route.odb: $(STAMPS)/route.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Repair what the extracted wires show, and route the changes
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.md5
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # Fill and the final database, DEF and netlist
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.md5
@@ -137,6 +145,20 @@ ci:
 	$(PYTHON) model/generate_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	$(MAKE) place check-floorplan early
+
+# Whole sign-off: the layout to GDS, the command, then the project's own checks
+# The own checks and the scan simulation run in a second make, which finds
+# the final netlist and database that the first part built. RECORD=1 writes
+# the run's figures to runs/signoff.csv.
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
+
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(SIGNOFF_DIR) \
+	  $(if $(RECORD),--record) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory own-checks scan-sim || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: done, verdict in $(BUILD_DIR)/signoff.log"
 
 clean:
 	rm -rf $(BUILD_DIR)

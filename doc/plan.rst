@@ -446,9 +446,15 @@ halves, lane 0 on top.
   of its width over its full height, each lane's precoder beside its own output
   pins.
 * The register block sits at the north-east corner under the register pins.
+* ``core_clk`` enters on the south edge below the channel between lane 1's
+  banks 2 and 3. Its trunk runs up that channel to the die centre, where the
+  two lane clock gates stand and the always-clocked branch (lane control, tap
+  receiver, synchronizers) begins.
 
 Signals route on M1 to M7. M8 and M9 carry the supply mesh that forms the
-block's supply pins for the top level.
+block's supply pins for the top level. Their straps are 1.6 um wide at a
+5.4 um pitch for each net, because M9 is thin and most of the static drop
+lies in that mesh.
 
 Power
 -----
@@ -468,3 +474,11 @@ corner.
 
 LVT is the primary threshold (flip-flops and clock tree). SLVT is used only
 where the loop needs it, within 25% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit ``7798cfa``, the last change to
+``rtl/``. The whole sign-off of the routed layout (run 08) called for no RTL
+change. A later change to ``rtl/`` needs a reason from a report, a review or
+a failing test, named in its commit message and in the run table.

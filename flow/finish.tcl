@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-load_stage route
+load_stage eco
 set block [ord::get_db_block]
 
 # Fill every free site of the rows

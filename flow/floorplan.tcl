@@ -71,13 +71,14 @@ source $flow_dir/pins.tcl
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.0 -halo_width_y 1.0
 
-# Place the lane clock gates beside the clock pin
-# Each lane's thp_clock_gate is the root of its lane's tree, so it stands
-# just inside the core above core_clk, where sleep stops the whole branch.
-# A gate steps east along its row until it clears the taps.
-set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
-set clock_x [expr {double([[$clock_pin getBBox] xMin]) / $dbu}]
-set gate_y [expr {$core_bottom + 4 * 0.27}]
+# Place the lane clock gates at the die centre
+# Each lane's thp_clock_gate is the root of its lane's tree. At the centre
+# both lanes' trees reach their far corners in about the same distance, and
+# the trunk from the south pin runs up the bank channel below it.
+set die [$block getDieArea]
+set centre_x [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
+set centre_y [expr {double([$die yMin] + [$die yMax]) / 2 / $dbu}]
+set gate_y [expr {$core_bottom + 0.54 * round(($centre_y - $core_bottom) / 0.54)}]
 set taken {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -86,7 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 set site_width [[lindex [$block getRows] 0] getSpacing]
-set gate_site [expr {round(($clock_x - 3.0) * $dbu / $site_width)}]
+set gate_site [expr {round(($centre_x - 3.0) * $dbu / $site_width)}]
 foreach path [module_instances thp_clock_gate*] {
   foreach inst [$block getInsts] {
     if {[string first $path/ [$inst getName]] != 0 || ![string match ICG* [[$inst getMaster] getName]]} {

@@ -24,7 +24,7 @@ report_stage groute
 # repair covers shift as at the clock tree, with scan_en free and hold
 # checked across the clocks.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -sequence "unbuffer,vt_swap,sizeup,swap,buffer"
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -33,10 +33,10 @@ set_io_pin_constraint -pin_names [ports_with_prefix reg_] -region [edge_span top
 set_io_pin_constraint -pin_names [ports_with_prefix out0_] -region [edge_span right 0.55 0.95]
 set_io_pin_constraint -pin_names [ports_with_prefix out1_] -region [edge_span right 0.05 0.45]
 
-# Core clock, core reset and scan on the south edge, east of the lane 1 SRAMs
-# The core clock enters just past the end of the SRAM row, close to the
-# middle of the logic that it drives.
-set_io_pin_constraint -pin_names core_clk -region [edge_span bottom 0.65 0.67]
+# Core clock, core reset and scan on the south edge
+# The core clock enters below the channel between lane 1's banks 2 and 3,
+# the channel nearest the die centre, where the lane clock gates stand.
+set_io_pin_constraint -pin_names core_clk -region [edge_span bottom 0.445 0.455]
 set_io_pin_constraint -pin_names [ports_with_prefix core_rst_n scan_] -region [edge_span bottom 0.70 0.98]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -7,17 +7,18 @@ set_voltage_domain -power VDD -ground VSS
 
 # Core grid, whose M8 and M9 mesh forms the supply pins of the block
 # The straps are sized for the precoders in the east third (about 3 W/mm2,
-# 4.8 A/mm2 at 0.63 V). By hand estimate the rails and the M5/M6 straps then
-# drop well under 1 mV, and most of the drop lies in the M8/M9 mesh between
-# the 40 um bumps, so that mesh is wide and dense.
+# 4.8 A/mm2 at 0.63 V). Most of the drop lies in the M8/M9 mesh between the
+# 40 um bumps, because M9 is thin. Its straps are at the 2 um width limit
+# less margin, and at a 5.4 um pitch, which leaves 1.1 um between the two
+# nets. At a 10.8 um pitch, VSS dropped 3.1% beside the south-west SRAM.
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
 # Connect the layers
 # Vias above M6 get wider cut pitches than pdngen's own, which break the

@@ -184,6 +184,31 @@ proc check_constrained {} {
   }
 }
 
+# Put a buffer between an output port and the net that drives it
+proc buffer_output_port {port_name} {
+  global buffer_cell
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    error "output port $port_name is not driven"
+  }
+  set tag [string trim [regsub -all {[][]+} $port_name _] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$tag]
+  set port_net [odb::dbNet_create $block port_net_$tag]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc load_stage {name} {
   global build_dir
   read_db $build_dir/$name.odb

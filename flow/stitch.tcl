@@ -221,6 +221,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     error "scan_out\[$chain\] is already driven"
   }
   $scan_out connect $source
+  buffer_output_port scan_out\[$chain\]
 
   lappend lengths [llength $names]
   incr lockup_total $lockups

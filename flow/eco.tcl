@@ -1,0 +1,148 @@
+# Pollux-THP routed-database ECO
+
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/report.tcl
+
+load_stage route
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+set_dont_use $dont_use_cells
+
+# Extract the routed wires for both corners
+# Each corner reads the SPEF on its own, or the fast corner keeps the slow
+# corner's wire delays.
+proc read_extracted {} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco.spef
+  read_spef -corner slow $build_dir/eco.spef
+  read_spef -corner fast $build_dir/eco.spef
+}
+
+# Read the constraints on the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints func
+read_extracted
+
+# Report slew, capacitance and timing on the routed wires
+proc report_eco {stage} {
+  global reports
+  report_stage $stage
+  report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.rpt
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  puts "$stage: $slew_misses slew and $cap_misses capacitance violations"
+}
+report_eco eco_before
+
+# Note every cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Buffer the output ports that a register drives directly
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [buffer_output_port [$port getName]]
+    puts "eco: [$port getName] driven by [[$driver getInst] getName], buffered by [$buffer getName]"
+  }
+}
+
+# Buffer the nets whose extracted slew comes near the limit
+# repair_design judges a net by its own wire estimate, which put these
+# nets under the limit, so the nets are taken from the extracted slews.
+# The 300 ps limit applies to the rest of the session too.
+set_max_transition 300 [current_design]
+set slew_nets [dict create]
+foreach line [split [report_check_types -max_slew -violators -digits 1] \n] {
+  if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin_name]]]
+    dict set slew_nets [get_full_name $net] $net
+  }
+}
+dict for {name net} $slew_nets {
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "eco: clock net $name left to the tree"
+    continue
+  }
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net
+}
+puts "eco: [dict size $slew_nets] nets buffered for slew"
+
+# Repair capacitance, then hold
+# Hold is repaired with scan_en free and across the clocks, as at the tree.
+repair_design -slew_margin 8 -cap_margin 8
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+repair_timing -hold -hold_margin 8
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer"
+
+# Legalize the new and resized cells alone
+# Every other cell is locked, so that its wires stay as routed.
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $touched] cells new, resized or moved"
+
+# Drop the wires of every net on a changed cell
+set nets [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
+puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+check_antennas -report_file $reports/eco_antenna.rpt
+global_connect
+check_supplies
+
+# Time the patched database
+read_extracted
+report_eco eco_after
+save_stage eco
