@@ -65,20 +65,28 @@ foreach port [$block getBTerms] {
 # The 300 ps limit applies to the rest of the session too.
 set_max_transition 300 [current_design]
 set slew_nets [dict create]
-foreach line [split [report_check_types -max_slew -violators -digits 1] \n] {
+report_check_types -max_slew -violators -digits 1 > $reports/eco_slew_nets.rpt
+set handle [open $reports/eco_slew_nets.rpt]
+set slew_report [read $handle]
+close $handle
+foreach line [split $slew_report \n] {
   if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
     set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin_name]]]
     dict set slew_nets [get_full_name $net] $net
   }
 }
+set slew_buffers 0
 dict for {name net} $slew_nets {
   if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
     puts "eco: clock net $name left to the tree"
     continue
   }
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net
+  incr slew_buffers
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net \
+    -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  puts "eco: $name buffered for slew"
 }
-puts "eco: [dict size $slew_nets] nets buffered for slew"
+puts "eco: $slew_buffers nets buffered for slew"
 
 # Repair capacitance, then hold
 # Hold is repaired with scan_en free and across the clocks, as at the tree.
