@@ -110,6 +110,37 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds.md5
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/stream.log
 
+# Hand-off views of the final database
+VIEWS := $(BUILD_DIR)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _slow.lib _fast.lib .spef .v .sdc .gds)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@mkdir -p $(LOGS)
+	VIEW=check $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_check.log
+
+$(STAMPS)/views.md5: $(BUILD_DIR)/final.odb flow/views.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+	$(stamp)
+
+# Abstract, parasitics and constraints
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(STAMPS)/views.md5
+	@mkdir -p $(LOGS)
+	VIEW=physical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_physical.log
+
+# Timing model of one corner, in a session of its own
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
+	@mkdir -p $(LOGS)
+	VIEW=model CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_$*.log
+
+# Netlist without fillers and taps, written with the final database
+$(VIEWS)/$(DESIGN).v: $(BUILD_DIR)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD_DIR)/final.v $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
 # Time the final database in each mode on extracted wires
 timing: $(BUILD_DIR)/final.odb
 	@mkdir -p $(LOGS)
@@ -146,13 +177,13 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	$(MAKE) place check-floorplan early
 
-# Whole sign-off: the layout to GDS, the command, then the project's own checks
+# Whole sign-off: the layout to GDS and the views, the command, then the project's own checks
 # The own checks and the scan simulation run in a second make, which finds
 # the final netlist and database that the first part built. RECORD=1 writes
 # the run's figures to runs/signoff.csv.
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(SIGNOFF_DIR) \
 	  $(if $(RECORD),--record) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
