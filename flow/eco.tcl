@@ -152,5 +152,71 @@ check_supplies
 
 # Time the patched database
 read_extracted
+
+# Trade setup slack for leakage
+# Leakage is most of the idle power at SS. A logic cell whose worst path
+# keeps 325 ps at SS moves from LVT to RVT. The RVT cell has the same
+# footprint and pins, so no wire changes. Were every cell of such a path
+# swapped, its delay would grow by about a third and 60 ps would remain.
+# Swaps on a path that still misses 60 ps are taken back.
+proc instance_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set vt_threshold 325
+set vt_margin 60
+set swapped [dict create]
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R rvt_name]} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  set rvt [[ord::get_db] findMaster $rvt_name]
+  if {$clocked || $rvt eq "NULL" || [instance_slack $cell] < $vt_threshold} {
+    continue
+  }
+  dict set swapped [$inst getName] [list $inst $master]
+}
+dict for {name entry} $swapped {
+  lassign $entry inst master
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R]]
+}
+puts "eco: [dict size $swapped] cells moved from LVT to RVT"
+
+# Take back the swaps on paths under the margin
+foreach round {1 2 3 4 5} {
+  set restored 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $vt_margin \
+      -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      if {[dict exists $swapped [$inst getName]]} {
+        $inst swapMaster [lindex [dict get $swapped [$inst getName]] 1]
+        dict unset swapped [$inst getName]
+        incr restored
+      }
+    }
+  }
+  puts "eco: round $round took back $restored swaps"
+  if {!$restored} {
+    break
+  }
+}
+puts [format "eco: %d cells on RVT, setup WNS %.1f ps at SS" [dict size $swapped] [scene_slack slow max]]
+
 report_eco eco_after
 save_stage eco

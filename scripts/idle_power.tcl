@@ -5,116 +5,119 @@ set check_name idle_power
 source [file dirname [file dirname [file normalize [info script]]]]/flow/setup.tcl
 source [file dirname [file normalize [info script]]]/own_setup.tcl
 
-set database [own_input DATABASE $build_dir/place.odb]
+set database [own_input DATABASE $build_dir/final.odb]
 set activity [own_input ACTIVITY ""]
 set window $::env(WINDOW)
 set scope $::env(ACTIVITY_SCOPE)
+set scene $::env(POWER_SCENE)
 
+# Read the routed layout with extracted parasitics and propagated clocks
 own_load $database $flow_dir/${design}_func.sdc
+if {![info exists ::clock_tree_built] || ![own_routed]} {
+  own_fail "$database is not routed with a clock tree, so it is not the final layout"
+}
+
+# Hand the extracted parasitics to the timer through SPEF
+# extract_parasitics leaves its result in the database, where this OpenROAD's
+# timer does not find it (every driver stays unannotated), so the wire load
+# would be missing from the switching power.
+set spef [own_report_dir]/final.spef
+write_spef $spef
+read_spef $spef
+report_parasitic_annotation > [own_report_dir]/${window}_parasitics.rpt
+set handle [open [own_report_dir]/${window}_parasitics.rpt]
+set parasitics [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers} $parasitics -> bare_drivers]} {
+  own_fail "cannot read the parasitic annotation report"
+}
+set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
+puts "$check_name: $bare_drivers of $drivers driver pins without parasitics"
+if {$bare_drivers > 0.05 * $drivers} {
+  own_fail "more than 5% of the drivers have no extracted parasitics"
+}
+
+# Spell instance names as the database does
+# The clock tree builder names its buffers after nets and stores the slashes of
+# those names escaped, which the netlist, and so the dump, leave out. The SAIF
+# reader looks an instance up by the exact stored name.
+set renames {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string first "\\/" $name] >= 0} {
+    lappend renames "\"[string map {\\ ""} $name]\"" "\"[string map {\\ \\\\} $name]\""
+  }
+}
+set handle [open $activity]
+set text [read $handle]
+close $handle
+set named [own_report_dir]/${window}_named.saif
+set handle [open $named w]
+puts -nonewline $handle [string map $renames $text]
+close $handle
+unset text
+puts "$check_name: [expr {[llength $renames] / 2}] instance names with escaped slashes respelled in $named"
 
 # Annotate the window's activity
-puts "$check_name: $window activity from $activity, scope $scope"
-read_saif -scope $scope $activity
+puts "$check_name: $window activity from $named, scope $scope"
+read_saif -scope $scope $named
+report_activity_annotation -report_unannotated > [own_report_dir]/${window}_annotation.rpt
+puts "$check_name: annotation report in [own_report_dir]/${window}_annotation.rpt"
 
-# Put each dumped bit on the flop that holds it
-# OpenSTA finds only the top level's nets in the flat database by their
-# hierarchical names, so the flops are matched by the name of their register.
-set handle [open [own_input FLAT_ACTIVITY ""]]
-gets $handle duration
-set bits [dict create]
+# Count the standard-cell outputs that the dump covers
+# The report escapes some characters that get_full_name leaves bare, so both
+# are compared without backslashes.
+set unannotated [dict create]
+set handle [open [own_report_dir]/${window}_annotation.rpt]
 while {[gets $handle line] >= 0} {
-  dict set bits [lindex $line 0] [lrange $line 1 2]
-}
-close $handle
-set core_clock [get_clocks core_clk]
-set period [get_property $core_clock period]
-
-# Set a flop's output activity from its dumped register bit
-proc annotate_flop {register bit} {
-  global bits period duration core_clock
-  lassign [dict get $bits $bit] toggles high
-  set activity [expr {double($toggles) * $period / $duration}]
-  set duty [expr {double($high) / $duration}]
-  foreach pin [get_pins -of_objects $register -filter "direction == output"] {
-    if {[string match *N [get_name $pin]]} {
-      set_power_activity -pins $pin -activity $activity -duty [expr {1.0 - $duty}] -clock $core_clock
-    } else {
-      set_power_activity -pins $pin -activity $activity -duty $duty -clock $core_clock
-    }
+  if {[regexp {^ (\S+)$} $line -> pin]} {
+    dict set unannotated [string map {\\ ""} $pin] 1
   }
 }
-
-set flops 0
-set packed [dict create]
+close $handle
+set cells 0
+set outputs 0
 set missing {}
-foreach register [sta::all_registers -cells] {
-  set cell [get_name [get_lib_cells -of_objects $register]]
-  if {[string match ICG* $cell] || $cell eq $sram_master} {
+foreach cell [get_cells -hierarchical *] {
+  set pins [get_pins -of_objects $cell]
+  if {![llength $pins]} {
     continue
   }
-  incr flops
-  set name [string map {\\ "" . /} [get_full_name $register]]
-  if {![regsub {_reg$} $name {} bit]} {
-    lappend missing [get_full_name $register]
-  } elseif {[dict exists $bits $bit]} {
-    annotate_flop $register $bit
-  } elseif {[regexp {^(.*)\[\d+\]\[\d+\]$} $bit -> base] || [regexp {^(.*)\[\d+\]$} $bit -> base]} {
-    dict lappend packed $base $register
-  } else {
-    lappend missing [get_full_name $register]
+  incr cells
+  if {[get_property $cell ref_name] eq $sram_master} {
+    continue
   }
-}
-
-# Give each packed array flop its array's mean activity
-set handle [open [own_input ARRAYS ""]]
-while {[gets $handle line] >= 0} {
-  dict set bits "[lindex $line 0] mean" [lrange $line 1 2]
-}
-close $handle
-set averaged 0
-dict for {base registers} $packed {
-  foreach register $registers {
-    if {[dict exists $bits "$base mean"]} {
-      annotate_flop $register "$base mean"
-      incr averaged
-    } else {
-      lappend missing [get_full_name $register]
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    incr outputs
+    set name [string map {\\ ""} [get_full_name $pin]]
+    if {[dict exists $unannotated $name]} {
+      lappend missing $name
     }
   }
 }
-puts "$check_name: $averaged flops of packed arrays take their array's mean activity"
-set matched [expr {$flops - [llength $missing]}]
-puts [format "$check_name: %d of %d flops take their activity from the dump" $matched $flops]
+set annotated [expr {$outputs - [llength $missing]}]
+set percent [expr {100.0 * $annotated / max($outputs, 1)}]
+puts [format "$check_name: %d of %d standard-cell outputs annotated from the dump (%.2f%%)" \
+  $annotated $outputs $percent]
+puts [format "FIGURE ${window}_annotated_pct %.2f" $percent]
 if {[llength $missing]} {
-  puts "$check_name: not found, for example [join [lrange $missing 0 4] {, }]"
-}
-if {$matched < 0.95 * $flops} {
-  own_fail "fewer than 95% of the flops matched a dumped register"
+  puts "$check_name: not in the dump, for example [join [lrange $missing 0 4] {, }]"
 }
 
-# Clock each inferred gate's output at the rate of its enable
-# OpenSTA gives a clock gate's output the full clock rate unless told. The
-# lane gates' outputs are top-level nets that the dump already covers.
-set gates 0
-foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
-  set output [get_pins [get_full_name $gate]/GCLK]
-  if {[lindex [get_property $output activity] 2] eq "saif"} {
-    continue
-  }
-  set clocks [get_property [get_pins [get_full_name $gate]/CLK] clocks]
-  if {[llength $clocks] != 1} {
-    own_fail "clock gate [get_full_name $gate] has [llength $clocks] clocks"
-  }
-  set enabled [lindex [get_property [get_pins [get_full_name $gate]/ENA] activity] 1]
-  set_power_activity -pins $output -activity [expr {2.0 * $enabled}] -duty [expr {0.5 * $enabled}] -clock $clocks
-  incr gates
+# Check that the netlist is the database's own
+puts "$check_name: $cells connected cells in $database, $::env(NETLIST_CELLS) in the netlist"
+if {$cells != $::env(NETLIST_CELLS)} {
+  own_fail "the simulated netlist and $database hold different cells"
 }
-puts "$check_name: $gates inferred clock gates clocked at their enable's duty"
-report_activity_annotation > [own_report_dir]/${window}_annotation.rpt
-puts "$check_name: annotation summary in [own_report_dir]/${window}_annotation.rpt"
+if {$outputs == 0 || $percent < 95.0} {
+  own_fail "fewer than 95% of the standard-cell outputs are annotated"
+}
 
-# Report power at SS, once as text and once for the driver
-report_power -scene slow -digits 6 > [own_report_dir]/${window}_power.rpt
-report_power -scene slow -digits 6 -format json > [own_report_dir]/${window}_power.json
-puts "$check_name: $window power in [own_report_dir]/${window}_power.rpt"
+# Report power, once as text and once for the driver
+report_power -scene $scene -digits 6 > [own_report_dir]/${window}_power.rpt
+report_power -scene $scene -digits 6 -format json > [own_report_dir]/${window}_power.json
+puts "$check_name: $window power at scene $scene in [own_report_dir]/${window}_power.rpt"
 puts "$check_name: PASS, $window power reported"

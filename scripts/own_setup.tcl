@@ -78,6 +78,14 @@ proc own_load {database sdc} {
     puts "$check_name: routed, extracting parasitics"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+    # Pass the wires to the timer through a SPEF, one read per corner
+    # The extraction alone leaves every net unannotated in this OpenROAD.
+    set spef [own_report_dir]/[file rootname [file tail $database]].spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    report_parasitic_annotation
   } else {
     puts "$check_name: not routed, parasitics estimated from placement"
     estimate_parasitics -placement
