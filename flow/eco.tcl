@@ -38,120 +38,138 @@ proc report_eco {stage} {
 }
 report_eco eco_before
 
-# Note every cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-# Buffer the output ports that a register drives directly
+# Decide whether the routed database needs cells
+# Rerouting the changed nets of a routed database went wrong on run 08, with
+# over a million router markers and then a crash, so cells are added and
+# rerouted only where the extracted wires show a violation.
+set unbuffered 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
-  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set buffer [buffer_output_port [$port getName]]
-    puts "eco: [$port getName] driven by [[$driver getInst] getName], buffered by [$buffer getName]"
+  if {[$port getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getFirstOutput] ne "NULL" &&
+      ![string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    incr unbuffered
   }
 }
+set repair [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
+  [scene_slack slow max] < 0 || [scene_slack fast min] < 0 || $unbuffered > 0}]
+puts "eco: $unbuffered unbuffered outputs, repair [expr {$repair ? {needed} : {not needed}}]"
 
-# Buffer the nets whose extracted slew comes near the limit
-# repair_design judges a net by its own wire estimate, which put these
-# nets under the limit, so the nets are taken from the extracted slews.
-# The 300 ps limit applies to the rest of the session too.
-set_max_transition 300 [current_design]
-set slew_nets [dict create]
-report_check_types -max_slew -violators -digits 1 > $reports/eco_slew_nets.rpt
-set handle [open $reports/eco_slew_nets.rpt]
-set slew_report [read $handle]
-close $handle
-foreach line [split $slew_report \n] {
-  if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
-    set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin_name]]]
-    dict set slew_nets [get_full_name $net] $net
+if {$repair} {
+  # Note every cell's master and place
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-set slew_buffers 0
-dict for {name net} $slew_nets {
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    puts "eco: clock net $name left to the tree"
-    continue
-  }
-  incr slew_buffers
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net \
-    -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
-  puts "eco: $name buffered for slew"
-}
-puts "eco: $slew_buffers nets buffered for slew"
 
-# Repair capacitance, then hold
-# Hold is repaired with scan_en free and across the clocks, as at the tree.
-repair_design -slew_margin 8 -cap_margin 8
-unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-repair_timing -hold -hold_margin 8
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer"
+  global_route -start_incremental
 
-# Legalize the new and resized cells alone
-# Every other cell is locked, so that its wires stay as routed.
-set touched {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  # Buffer the output ports that a register drives directly
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
     }
-  } elseif {![[$inst getMaster] isBlock]} {
-    lappend touched $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "eco: [llength $touched] cells new, resized or moved"
-
-# Drop the wires of every net on a changed cell
-set nets [dict create]
-foreach inst $touched {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [buffer_output_port [$port getName]]
+      puts "eco: [$port getName] driven by [[$driver getInst] getName], buffered by [$buffer getName]"
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  # Buffer the nets whose extracted slew comes near the limit
+  # repair_design judges a net by its own wire estimate, which put these
+  # nets under the limit, so the nets are taken from the extracted slews.
+  # The 300 ps limit applies to the rest of the session too.
+  set_max_transition 300 [current_design]
+  set slew_nets [dict create]
+  report_check_types -max_slew -violators -digits 1 > $reports/eco_slew_nets.rpt
+  set handle [open $reports/eco_slew_nets.rpt]
+  set slew_report [read $handle]
+  close $handle
+  foreach line [split $slew_report \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin_name]]]
+      dict set slew_nets [get_full_name $net] $net
+    }
   }
+  set slew_buffers 0
+  dict for {name net} $slew_nets {
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: clock net $name left to the tree"
+      continue
+    }
+    incr slew_buffers
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net \
+      -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    puts "eco: $name buffered for slew"
+  }
+  puts "eco: $slew_buffers nets buffered for slew"
+
+  # Repair capacitance, then hold
+  # Hold is repaired with scan_en free and across the clocks, as at the tree.
+  repair_design -slew_margin 8 -cap_margin 8
+  unset_case_analysis [get_ports scan_en]
+  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  repair_timing -hold -hold_margin 8
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer"
+
+  # Legalize the new and resized cells alone
+  # Every other cell is locked, so that its wires stay as routed.
+  set touched {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend touched $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: [llength $touched] cells new, resized or moved"
+
+  # Drop the wires of every net on a changed cell
+  set nets [dict create]
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again"
+
+  # Route the changed nets
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
+  puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+  check_antennas -report_file $reports/eco_antenna.rpt
+  global_connect
+  check_supplies
+
+  # Time the patched database
+  read_extracted
 }
-puts "eco: [dict size $nets] nets to route again"
-
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
-puts "eco: [detailed_route_num_drvs] violations after detailed routing"
-check_antennas -report_file $reports/eco_antenna.rpt
-global_connect
-check_supplies
-
-# Time the patched database
-read_extracted
 
 # Trade setup slack for leakage
 # Leakage is most of the idle power at SS. A logic cell whose worst path
@@ -179,9 +197,9 @@ foreach cell [get_cells *] {
   if {[$master getType] ne "CORE" || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R rvt_name]} {
     continue
   }
-  set clocked 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+  set clocked [string match ICG* [$master getName]]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
       set clocked 1
     }
   }
