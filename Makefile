@@ -54,7 +54,7 @@ $(STAMPS)/groute.md5: $(BUILD_DIR)/cts.odb flow/groute.tcl flow/$(DESIGN)_func.s
 	$(stamp)
 $(STAMPS)/route.md5: $(BUILD_DIR)/groute.odb flow/route.tcl $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/eco.md5: $(BUILD_DIR)/route.odb flow/eco.tcl $(SETUP) FORCE
+$(STAMPS)/eco.md5: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_apply.tcl $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/final.md5: $(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
@@ -95,10 +95,11 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-# Repair what the extracted wires show, and route the changes
+# Repair what the extracted wires show, and swap thresholds by slack
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/eco_apply.log
 
 # Fill and the final database, DEF and netlist
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.md5

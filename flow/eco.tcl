@@ -237,4 +237,20 @@ foreach round {1 2 3 4 5} {
 puts [format "eco: %d cells on RVT, setup WNS %.1f ps at SS" [dict size $swapped] [scene_slack slow max]]
 
 report_eco eco_after
-save_stage eco
+
+# Hand the swaps to a fresh session
+# Extraction drops the router's patches from this session's database, so
+# the swaps are made again on the database as routed, or as repaired.
+set base route
+if {$repair} {
+  save_stage eco_repaired
+  set base eco_repaired
+}
+set handle [open $build_dir/eco_swaps.txt w]
+puts $handle $base
+dict for {name entry} $swapped {
+  lassign $entry inst master
+  puts $handle [list $name [regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R]]
+}
+close $handle
+puts "eco: [dict size $swapped] swaps on the $base database in $build_dir/eco_swaps.txt"
