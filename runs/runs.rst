@@ -6,6 +6,10 @@ with 5% OCV and the specification's uncertainty, hold at FF. The loop column
 is the worst slack of the precoder's one-tap loop (Y to Y) and of its Y to D
 stage, over both lanes. Cells count every standard cell (taps included after
 the floorplan) and the area leaves out the eight SRAMs (5,618 um2).
+Rows up to global routing are timed on estimated wires. The sign-off rows
+and run 09's route and ECO rows are timed on wires extracted from the routed
+database, the route row before the ECO stage changes anything. Sign-off rows
+give the worst slack of both modes, and the router and deck violations.
 
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========
 Commit     TAPS    Stage       WNS, ps    TNS     Hold, ps  Overflow  Loop, ps     DRC     Cells   Cell um2  Record
@@ -21,4 +25,11 @@ c5c30c4    20      placement   +199.4     0       -15.0     \-        199.4/435.
 994c766    20      clock tree  +171.2     0       +13.0     \-        171.2/418.0  \-      52,601  7,064     06
 994c766    20      groute      +139.0     0       +8.6      0         139.0/387.3  \-      \-      \-        07
 1a4d536    20      route       \-         \-      \-        0         \-           0       \-      \-        07
+22de983    20      sign-off    +180.8     0       -1.8      \-        \-           0       52,619  7,065     08
+f974a14    20      placement   +214.8     0       -11.5     \-        214.8/464.2  \-      47,319  6,534     09
+f974a14    20      clock tree  +195.3     0       +13.9     \-        195.3/444.4  \-      52,213  7,033     09
+f974a14    20      groute      +144.1     0       +10.6     0         144.1/410.3  \-      \-      \-        09
+f974a14    20      route       +186.6     0       +7.0      0         186.6/431.0  0       52,225  7,034     09
+01dc698    20      ECO         +71.8      0       +9.8      \-        189.7/265.5  \-      52,225  7,034     09
+e89bb90    20      sign-off    +71.8      0       +9.8      \-        189.7/265.5  0       52,225  7,034     10
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========

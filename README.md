@@ -9,58 +9,61 @@ the back-channel receiver. It is hardened as one flat ASAP7 block,
 
 ![Placed floorplan, one colour per unit, SRAMs in grey](doc/layout.png)
 
-The picture is the placed floorplan of run 05 (`make floorplan-picture`):
+The picture is the placed floorplan of run 09 (`make floorplan-picture`):
 lane 0 above, lane 1 below, SRAM rows on the north and south edges, the
-precoders in the east and the register block in the north-east corner.
+precoders in the east and the register block in the north-east corner. The
+routed layout is drawn in `doc/final_layout.png` (`make picture`).
 
 ## Targets and results
 
-Function figures are from `signoff run --only lock,design,bench,mutants` at
-commit `8ca53b9` and `--only coverage` at `994c766`. Layout figures name their run in `runs/runs.rst`: run 05 is the
-placement with the scan chains stitched and run 06 its clock tree (commit
-`994c766`). Nothing below is signed off: the whole sign-off
-run has not yet been made on a routed layout.
+The figures come from the rebuild of runs 09 and 10 in `runs/runs.rst`.
+Run 09 built the layout to detailed routing at commit `f974a14`, and run 10
+took that routed database through the ECO stage, fill, GDS, the hand-off
+views and the whole sign-off (`make BUILD_DIR=build/run10 RECORD=1 signoff`)
+at commit `e89bb90`. That sign-off run found no miss in any check, and
+failed only on the open rows it was started with, which no longer applied.
+SRAM power and timing rest on the abstract, typical-only model and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Payload rate, slower lane | at least 3,020 Mb/s | 3,022.06 Mb/s | bench `+test=workload` (FIGURE `payload_mbps`) |
-| Bench, twelve runs | all pass | all pass, 8.9 s | `signoff --only bench` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 100% and 100% | `signoff --only coverage` |
-| Cells | about 48,000 (ceiling 96,000) | 47,458 synthesized, 47,330 placed with taps | run 05 |
-| Core clock | 800 MHz at SS, 5% OCV | setup WNS +171.2 ps after the clock tree (estimated wires) | run 06 |
-| Loop slack (one-tap loop, Y to D) | met, no exception | +171.2 ps, +418.0 ps after the clock tree | run 06 |
-| Hold at FF | met | +13.0 ps after the clock tree | run 06 |
-| SLVT share | at most 25% | 0.2% after the clock tree | run 06 |
-| Idle to full-load cell power | at most 15% | 11.3%: 1.20 of 10.59 mW (placed database of run 05, RTL activity mapped on the netlist) | `make own-checks` |
-| Four-state reset check, Vt mix, clock tree by mode | pass | pass | `make own-checks`, run 05 and 06 |
-| Scan | 8 chains within 10% | 792 to 797 flops, 0.6% apart, shift simulation passes | run 05, `make scan-sim` on the placed netlist |
-| Utilization | 54% at start, 1.5:1 | 54.0% at synthesis, 57.6% after the clock tree | run 05, run 06 |
-| Static IR drop at SS | 3% per rail | not measured yet | |
-| Detailed routing | no violation | 0 violations, no antenna violation, 217 mm of wire (estimated-wire timing only) | run 07 |
-| DRC, LVS, extracted timing | clean, met | not run | |
+| Bench, twelve runs, RTL and netlists | all pass | all pass on RTL, synthesized and final netlists | `signoff` bench, gatesim |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff` mutants |
+| Coverage | 90% lines and branches | 100% and 100% | `signoff` coverage |
+| Cells | about 48,000 (ceiling 96,000) | 47,450 synthesized, 48,632 placed (taps aside) | `signoff` size, placement |
+| Setup at SS, 5% OCV, both modes | met at 1.25 ns | +71.8 ps (`func`), +4,409 ps (`shift`) | `signoff` slack |
+| Hold at FF, both modes | met | +9.8 ps | `signoff` slack |
+| Loop slack (one-tap loop, Y to D) | met, no exception | +189.7 ps, +265.5 ps at SS | `make loop-slack` |
+| Port registers, `core_clk` | within 62.5 ps of the mean | 21 ps | `signoff` clocks |
+| Clock-pin slew at TT | at most 60 ps | 48.3 ps | `signoff` clocks |
+| SLVT share | at most 25% | 0.2% (94.0% RVT after the ECO) | `make vt-mix` |
+| Idle to full-load cell power | at most 15% | see `runs/10-signoff.rst` | `make idle-power` |
+| Power, workload at SS | estimate | 39.5 mW, 27.9 mW of it the SRAMs at 1.2 mW each | `signoff` power |
+| Static IR drop at SS | 3% per rail | 1.76% (11.1 mV) | `signoff` ir |
+| Scan | 8 chains within 10% | 791 to 797 flops, 0.8% apart | `make scan-sim` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside the stock classes, GDS traced to the database | `signoff` routing, drc, lvs |
+| Equivalence, crossings | proved, listed | final netlist equal to the synthesized one, 58 crossings with their schemes | `signoff` equiv, rtl, crossings |
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the review table for both
-reviews of the plan, the bit-exact model, the full RTL at `TAPS` = 20, the
-self-checking testbench with every run passing, mutants and coverage, the
-constraints of both modes, and the flow through placement and the clock tree
-on the designed floorplan. CI runs `make ci`.
+reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 (frozen, see
+`doc/plan.rst`), the testbench, the constraints of both modes, and the flow
+from synthesis through scan, clock tree, routing, the ECO stage, fill, GDS
+and the hand-off views, with the whole sign-off run on its result. CI runs
+`make ci`, which includes coverage.
 
-The routed layout of run 07, with fill, streamed to GDS, is drawn in
-`doc/final_layout.png` (`make picture`). Open, each listed in
-`signoff/pending`: the whole sign-off run in both modes (timing with
-extracted parasitics, power, IR drop, DRC, LVS, equivalence, crossings,
-gate-level simulation), the views for the top level, and RTL freeze.
+Open items, if any, stand in `signoff/pending` with their figures.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, case files, `signoff` on lock, design, bench, mutants and coverage, the flow through placement, the floorplan rules and early sign-off |
-| `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each from the previous stage's database in `build/pollux_thp` |
-| `make signoff` | the whole flow from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stage by stage, each from the previous stage's database in `build/pollux_thp` |
+| `make views` | the hand-off views in `build/pollux_thp/views`: LEF, Liberty at SS and FF, SPEF, SDC, netlist and GDS |
+| `make signoff` | the whole flow from a clean checkout to GDS and the views, then the sign-off command, the project's own checks and the scan simulation (`RECORD=1` writes `runs/signoff.csv`) |
 
 The flow needs these installed tools: `signoff` (the project's sign-off
 command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
