@@ -8,25 +8,32 @@ function and ports are in :doc:`plan` and :doc:`interface`.
 Views
 -----
 
-==================  ========================================  ==========================
-View                Make target                               Notes
-==================  ========================================  ==========================
-Netlist             ``make final``                            final Verilog, scan stitched
-Layout              ``make final``                            GDS streamed from the final
-                                                              database
-Abstract            ``make final``                            LEF with pins on M4 to M7 and
-                                                              supply pins on M8 and M9
-Timing              ``make final``                            Liberty at SS, TT and FF,
-                                                              each written in a session of
-                                                              its own
-Parasitics          ``make final``                            SPEF of the final layout
-Constraints         ``flow/pollux_thp_func.sdc``,             by mode
-                    ``flow/pollux_thp_shift.sdc``
-==================  ========================================  ==========================
+``make views`` writes every view into ``build/pollux_thp/views`` from the
+final database and ends with a check that each one is present and readable.
 
-The SRAM timing is a typical view only, so every figure that depends on the
-SRAM is an estimate. The constraints derate the SRAM by 10% early and late
-for that reason.
+==================  ==============================  =========================================
+View                File                            Notes
+==================  ==============================  =========================================
+Layout              ``pollux_thp.gds``              streamed from the final database
+Abstract            ``pollux_thp.lef``              signal pins on M4 and M5, ``VDD`` and
+                                                    ``VSS`` on the M8 and M9 straps
+Timing              ``pollux_thp_slow.lib``,        SS and FF, each written in a session
+                    ``pollux_thp_fast.lib``         with only that corner loaded
+Parasitics          ``pollux_thp.spef``             extracted from the final layout
+Netlist             ``pollux_thp.v``                final Verilog, scan stitched, without
+                                                    fill and taps
+Constraints         ``pollux_thp.sdc``              ``func`` as the block was timed, with
+                                                    the port delays resolved
+==================  ==============================  =========================================
+
+The timing models hold one arrival for each output, the latest, so a hold
+check at the top level that uses them is optimistic by up to 33 ps at SS
+and 13 ps at FF (the spread between the earliest and latest arrival at a
+scan output). The models cover ``func`` only. The written SDC names the
+final tree's reference registers, so it is read with the netlist and SPEF,
+not with the models. The SRAM timing is a typical view only, so every
+figure that depends on the SRAM is an estimate. The constraints derate the
+SRAM by 10% early and late for that reason.
 
 Pins and edges
 --------------
@@ -88,5 +95,5 @@ Routing
 -------
 
 Signals inside the block use M1 to M7. M8 and M9 inside the outline carry the
-block's supply mesh, so the top level can route over the block only on M8 and
-M9 between the mesh straps, and must not drop vias to M7 there.
+block's supply mesh. The abstract blocks every layer over the whole outline
+apart from the pins, so the top level does not route over the block.

@@ -25,6 +25,13 @@ ended in ``SIGNOFF FAIL`` only because ``signoff/pending`` still held the
 rows of the earlier open items, and a row under which nothing fails is a
 failure of its own. The command recorded its figures in ``runs/signoff.csv``.
 
+With the rows removed, the command ran again on the same database
+(``signoff run signoff/pollux_thp.toml -D build=build/run10 -j 6 --out
+build/run10/signoff_pass``, 31 minutes)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pollux_thp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ==============================  ===============  ===============
 Figure                          Run 07 (run 08)  Run 10
 ==============================  ===============  ===============
@@ -45,3 +52,24 @@ reported 42,124 markers in the classes that stock blocks also break, which
 it does not judge. The SRAMs have no layout and were taken as their LEF
 pins, and ASAP7 has no LVS deck, so the LVS item traced the GDS's metal and
 vias to the cells' pins without extracting devices.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's own checks on the same database and
+netlist, all of which passed::
+
+    reset_check: PASS
+    vt_mix: PASS, SLVT 0.16% of cells, limit 25%
+    loop_slack: PASS, worst loop slack 189.7 ps setup, 14.9 ps hold
+    clock_tree: PASS, mode func measured
+    clock_tree: PASS, mode shift measured
+    idle_power: PASS, idle 1.338 mW over full load 11.680 mW is 11.46%, limit 15%, in 1247 s
+
+The idle figure comes from the final netlist simulated over the sleep and
+sustained windows, with every cell output annotated. Run 07's netlist,
+before the threshold swap, read 15.20% on the same check. The clock tree
+check gives, for ``core_clk`` in both modes, a mean insertion delay of
+325.1 ps at SS with 104.5 ps of skew over all sinks, and 191.5 ps with
+45.3 ps at FF. The constraints set no clock-path transition limit, so the
+check reads no clock-pin slew of its own.

@@ -20,10 +20,10 @@ The figures come from the rebuild of runs 09 and 10 in `runs/runs.rst`.
 Run 09 built the layout to detailed routing at commit `f974a14`, and run 10
 took that routed database through the ECO stage, fill, GDS, the hand-off
 views and the whole sign-off (`make BUILD_DIR=build/run10 RECORD=1 signoff`)
-at commit `e89bb90`. That sign-off run found no miss in any check, and
-failed only on the open rows it was started with, which no longer applied.
-SRAM power and timing rest on the abstract, typical-only model and are
-estimates.
+at commit `e89bb90`. The sign-off command then gave `SIGNOFF PASS` on that
+database with `signoff/pending` empty (29 checks passed, five not
+applicable), and every own check and the scan simulation passed. SRAM power
+and timing rest on the abstract, typical-only model and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,7 +38,7 @@ estimates.
 | Port registers, `core_clk` | within 62.5 ps of the mean | 21 ps | `signoff` clocks |
 | Clock-pin slew at TT | at most 60 ps | 48.3 ps | `signoff` clocks |
 | SLVT share | at most 25% | 0.2% (94.0% RVT after the ECO) | `make vt-mix` |
-| Idle to full-load cell power | at most 15% | see `runs/10-signoff.rst` | `make idle-power` |
+| Idle to full-load cell power | at most 15% | 11.46%: 1.34 of 11.68 mW, final netlist's activity at SS | `make idle-power` |
 | Power, workload at SS | estimate | 39.5 mW, 27.9 mW of it the SRAMs at 1.2 mW each | `signoff` power |
 | Static IR drop at SS | 3% per rail | 1.76% (11.1 mV) | `signoff` ir |
 | Scan | 8 chains within 10% | 791 to 797 flops, 0.8% apart | `make scan-sim` |
@@ -47,14 +47,30 @@ estimates.
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the review table for both
-reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 (frozen, see
-`doc/plan.rst`), the testbench, the constraints of both modes, and the flow
-from synthesis through scan, clock tree, routing, the ECO stage, fill, GDS
-and the hand-off views, with the whole sign-off run on its result. CI runs
-`make ci`, which includes coverage.
+Signed off: `pollux_thp` of run 10, by `signoff run` in full, both modes,
+with nothing open. The RTL is frozen (`doc/plan.rst`). CI runs `make ci`,
+which includes coverage.
 
-Open items, if any, stand in `signoff/pending` with their figures.
+Closed: the specification and interface (`doc/`), the review table for both
+reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20, the
+testbench, the constraints of both modes, and the flow from synthesis
+through scan, clock tree, routing, the ECO stage, fill, GDS and the hand-off
+views.
+
+Known limits, none of them a check that failed:
+
+- The DRC deck ran on 50 of the die's 247 windows, which the command draws,
+  and does not judge the 42,124 markers in the classes that stock blocks
+  share. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells'
+  pins without extracting devices.
+- The ECO stage adds and reroutes cells only when the extracted wires show a
+  violation. On run 08 that reroute reported over a million router markers
+  and crashed. Run 10 needed no such repair, so that branch is unproven.
+- `make signoff` was not run from a clean checkout in one piece. Run 09
+  built a clean folder through detailed routing, and run 10 took its routed
+  database on from the ECO stage.
+- The Liberty models hold the latest arrival of each output only (see
+  `doc/integration.rst`).
 
 ## Using the repository
 
