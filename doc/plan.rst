@@ -430,9 +430,23 @@ reset does not depend on the history of writes.
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle at 54% starting utilization, sized from the
-first synthesis (see the run table). Data flows west to east in two horizontal
-halves, lane 0 on top.
+The outline was fixed at RTL freeze. It is a 1.5:1 rectangle at 54% starting
+utilization, derived once from the frozen synthesis (47,450 cells, 6,247.8
+um2 of cells and 5,617.9 um2 of macros, as the floorplan stage reads them):
+
+* core area at 54%: (6,247.8 + 5,617.9) / 0.54 = 21,973.5 um2;
+* core height: the square root of 21,973.5 / 1.5 is 121.03 um, rounded to a
+  multiple of 2.16 um (whole rows and M4 tracks at both SRAM rows): 120.96 um;
+* core width: 21,973.5 / 120.96 = 181.66 um, rounded to a multiple of
+  0.432 um (the site and the M5 pitch): 181.872 um;
+* die: the core with a 2.16 um margin all round, 186.192 x 125.28 um,
+  23,326.1 um2, inside the specification's outline goal of 23,330 um2.
+
+The floorplan stage draws this outline whatever the synthesis, prints the
+starting utilization that results (53.94% for the frozen synthesis) and stops
+with a plain message when a netlist needs more than 54.5% of the core, the
+floorplan rule's tolerance, rather than draw a larger die. Data flows west to
+east in two horizontal halves, lane 0 on top.
 
 * Each lane's four SRAMs stand in a row flush with its own edge (lane 0 north,
   lane 1 south), near the west edge but clear of the ingress registers.

@@ -35,20 +35,27 @@ foreach inst [$block getInsts] {
 puts [format "synthesized: %d cells (%d without buffers and ties), %.1f um2 of cells, %.1f um2 of macros" \
   $cells $logic_cells $cell_area $macro_area]
 
-# Size the core for 54% utilization at 1.5:1
-# The height is a multiple of 2.16 um, so that it holds whole rows (0.27 um)
-# and the SRAM pins on both edges fall on M4 tracks (0.048 um). The width is
-# a multiple of 0.432 um, on both the site and the M5 pitch.
-set utilization 0.54
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {2.16 * round(sqrt($core_area / $aspect) / 2.16)}]
-set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
+# Take the outline that RTL freeze fixed
+# The die is 186.192 x 125.28 um with a 2.16 um margin round the core, as
+# derived from the frozen synthesis in the plan (Floorplan). The core height
+# is a multiple of 2.16 um, so that it holds whole rows (0.27 um) and the SRAM
+# pins on both edges fall on M4 tracks (0.048 um); its width is a multiple of
+# 0.432 um, on both the site and the M5 pitch. A netlist that needs more than
+# the plan's 54% starting utilization (with the floorplan rule's 0.5 point
+# tolerance) stops the run: the outline does not grow with the synthesis.
 set margin 2.16
+set core_width 181.872
+set core_height 120.96
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "core %.3f x %.3f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, starting utilization %.2f%%" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $start_utilization]
+if {$start_utilization > 54.5} {
+  error [format "floorplan: the netlist does not fit the frozen outline: %.1f um2 of cells and macros is %.2f%%\
+ of the %.3f x %.3f um core, over the plan's 54%% starting utilization" \
+    [expr {$cell_area + $macro_area}] $start_utilization $core_width $core_height]
+}
 
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 odb::dbDoubleProperty_create $block synth_macro_area $macro_area

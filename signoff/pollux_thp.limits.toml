@@ -87,3 +87,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_payload_mbps"
 min = 3020
+
+# Outline at RTL freeze: the frozen synthesis at 54% starting utilization,
+# 1.5:1, with its 2.16 um core margin (186.192 x 125.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 23330
