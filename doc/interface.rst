@@ -157,12 +157,53 @@ taken.
 Crossings
 ~~~~~~~~~
 
-``CTRL`` reaches lane control through the level crossing of :doc:`plan`. A
-request changes nothing on its own. It is read at the next decision point that
-it reaches. Status and counters cross back the same way. After a change in the
-core, ``STATUS`` and the counters read the new value within 6 ``reg_clk``
-cycles. A state that holds for less than 2 ``reg_clk`` cycles may never be
-seen, but the last one always is.
+``CTRL`` reaches lane control through the level crossing of :doc:`plan`, and
+``STATUS`` and the counters come back the same way. The crossing's output
+takes a new value at the third edge of the receiving clock after the first edge
+that samples it. A change that meets a sampling edge can be taken by that edge
+or the next, so each figure below keeps one cycle for it. A request changes
+nothing on its own.
+
+In the table, ``R`` is the ``reg_clk`` edge at which ``reg_ack`` rises for an
+access, where ``CTRL`` takes a written value and ``reg_rdata`` a read one.
+``Eo`` is the ``core_clk`` edge that loads the first symbol of a block into
+``outN_sym``, as for the tap link.
+
+==================================  ============================================================
+Case                                Figure
+==================================  ============================================================
+decision edge                       edge ``Eo - 36``, at which lane control reads the request
+                                    for the block at ``Eo``
+``CTRL`` write against the          read there if ``R`` is 5 or more ``core_clk`` cycles before
+decision edge                       the decision edge, read at the next decision point if ``R``
+                                    is less than 4 cycles before it, either in between
+read of ``STATUS`` or a counter     a value that the core held at some time from 5 to 3
+                                    ``reg_clk`` cycles before ``R``
+core value that holds for less      may never be read, and while values change that fast a read
+than 2 ``reg_clk`` cycles           may return the last one that held for 2 cycles
+``LANEN_STATE``, ``LANEN_BLOCKS``   change in the core at edge ``Eo - 3``, the boundary of the
+                                    block that they describe
+``APPLIEDN``                        counts in the core at edge ``Eo - 35`` of the block that
+                                    takes the set
+``DROPPED``, ``REPLACED``           count in the core one edge after the tap word that causes
+                                    the count transfers
+core reset                          the core's values are 0 from the edge after the
+                                    synchronized reset asserts
+==================================  ============================================================
+
+Lane control reads the crossing's output at the decision edge, so a new
+``CTRL`` value counts there when it is first sampled at edge ``Eo - 40`` or
+earlier. A write 5 cycles ahead is sampled in time even when the first sample
+misses it, and a write less than 4 cycles ahead is first sampled after
+``Eo - 40``.
+
+The register block loads ``reg_rdata`` at ``R`` from the crossing's output,
+which holds the newest value that two successive samples agreed on, the later
+of them taken at edge ``R - 3`` at the latest. A value in place 5 cycles before
+``R`` has been sampled twice by then, even when the first sample misses it, and
+a value that arrives less than 3 cycles before ``R`` has not been sampled. The
+core values change at the edges in the table, because the boundary, the take
+and the tap words are registered in the core before they are counted.
 
 Resets
 ------
@@ -215,8 +256,14 @@ sleep request against the end of a frame        if the frame closed by ``tlast``
                                                 beyond that frame's own padding; otherwise the
                                                 request closes the frame after the last word
                                                 accepted
-request against a decision point                read at that decision point if it reached lane
-                                                control before it, else at the next one
+request against a decision point                by the decision edge figure under Crossings
+leave request after the last data block         the block after it takes the requested state,
+                                                with no idle block between, when the request
+                                                counts at its decision edge. The read side
+                                                releases the data block's pair at edge
+                                                ``Eo - 102`` of the next block, when it fetches
+                                                the last group, so the lane is empty by the
+                                                decision edge.
 tap set against a swap                          by the ``Eo - 37`` rule above
 tap set against another for the same lane       the later one replaces the earlier, counted
 two lanes' sets on the link                     sets are independent, in the order sent

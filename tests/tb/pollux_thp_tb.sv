@@ -36,9 +36,25 @@ module pollux_thp_tb;
   localparam int EVENT_SET = 0;
   localparam int EVENT_COUNT = 1;
 
+  // Crossing figures
+  // The next block is decided at edge Eo - DECISION_LEAD. A CTRL change REQUEST_COUNTED or more core cycles
+  // before that edge counts there, one under REQUEST_MISSED cycles before it waits a block, and one in
+  // between may do either.
+  localparam int DECISION_LEAD = 36;
+  localparam int REQUEST_COUNTED = 5;
+  localparam int REQUEST_MISSED = 4;
+
+  // A read shows a value held READ_NEWEST to READ_OLDEST reg_clk cycles before its edge, or while values
+  // change faster than every READ_STABLE cycles, the last one that held that long
+  localparam int READ_OLDEST = 5;
+  localparam int READ_NEWEST = 3;
+  localparam int READ_STABLE = 2;
+
+  // Tap events and a core reset reach the counters one edge after the port event
+  localparam int COUNT_LAG = 1;
+
   // Margins in core cycles
-  // A CTRL write reaches lane control within about four core cycles, so requests written within
-  // REQUEST_REACH cycles of a decision point may count there or at the next one, and both are accepted.
+  // A request is given REQUEST_REACH cycles to close a frame or to start a wake.
   localparam int REQUEST_REACH = 8;
   localparam int READY_FALL = 10;
   localparam int READY_LEAD = 45;
@@ -260,28 +276,47 @@ module pollux_thp_tb;
   endfunction
 
   // Whether a read at time at may return value for this timeline
-  // A read may show any value held in the last 6 reg_clk cycles, and 8 core cycles more for the
-  // registers between a port event and its counter. After a register reset the crossings start from 0.
+  // After a register reset the crossings start from 0.
   function automatic bit timeline_allows(int line, real at, int value, int modulus);
     real from;
     real to;
+    real begin_time [$];
+    int held [$];
     int current;
-    int index;
+    int first;
     bit allowed;
-    from = at - 6.0 * reg_period - 8.0 * core_period;
-    to = at + 2.0 * core_period;
+    from = at - READ_OLDEST * reg_period;
+    to = at - READ_NEWEST * reg_period;
+
+    // Split the timeline into the values held up to the newest sample
     current = 0;
-    index = 0;
-    while (index < line_time[line].size() && line_time[line][index] <= from) begin
-      current = (line_kind[line][index] == EVENT_SET) ? line_amount[line][index] : current + line_amount[line][index];
-      index++;
+    begin_time.push_back(-1.0e30);
+    held.push_back(0);
+    foreach (line_time[line][i]) begin
+      if (line_time[line][i] > to) break;
+      current = (line_kind[line][i] == EVENT_SET) ? line_amount[line][i] : current + line_amount[line][i];
+      begin_time.push_back(line_time[line][i]);
+      held.push_back(current % modulus);
     end
-    allowed = (current % modulus) == value;
-    while (index < line_time[line].size() && line_time[line][index] <= to) begin
-      current = (line_kind[line][index] == EVENT_SET) ? line_amount[line][index] : current + line_amount[line][index];
-      if ((current % modulus) == value) allowed = 1;
-      index++;
+
+    // Accept a value held in the window
+    allowed = 0;
+    first = 0;
+    for (int i = 0; i < held.size(); i++) begin
+      real end_time;
+      end_time = (i + 1 < held.size()) ? begin_time[i + 1] : to;
+      if (begin_time[i] <= from) first = i;
+      if (end_time >= from && held[i] == value) allowed = 1;
     end
+
+    // Go back past short values to the last one that held for READ_STABLE cycles
+    for (int i = first; i >= 0; i--) begin
+      real end_time;
+      end_time = (i + 1 < held.size()) ? begin_time[i + 1] : to;
+      if (held[i] == value) allowed = 1;
+      if (end_time - begin_time[i] >= READ_STABLE * reg_period) break;
+    end
+
     foreach (reg_release_times[i]) begin
       if (at >= reg_release_times[i] && at <= reg_release_times[i] + 7.0 * reg_period && value == 0) allowed = 1;
     end
@@ -350,13 +385,13 @@ module pollux_thp_tb;
         set_taken[parse_lane].push_back(0);
         sets_complete[parse_lane]++;
       end else begin
-        timeline(LINE_DROPPED, edge_at(edge_number), EVENT_COUNT, 1);
+        timeline(LINE_DROPPED, edge_at(edge_number) + COUNT_LAG * core_period, EVENT_COUNT, 1);
         sets_dropped++;
         parse_discard = 1;
       end
       parse_index = 0;
     end else if (last) begin
-      timeline(LINE_DROPPED, edge_at(edge_number), EVENT_COUNT, 1);
+      timeline(LINE_DROPPED, edge_at(edge_number) + COUNT_LAG * core_period, EVENT_COUNT, 1);
       sets_dropped++;
       parse_index = 0;
     end else begin
@@ -367,7 +402,7 @@ module pollux_thp_tb;
   // Count replacements once no set of this epoch can still be taken
   function automatic void settle_replacements(int lane);
     for (int i = 1; i < set_edge[lane].size(); i++) begin
-      if (!set_taken[lane][i - 1]) timeline(LINE_REPLACED, set_time[lane][i], EVENT_COUNT, 1);
+      if (!set_taken[lane][i - 1]) timeline(LINE_REPLACED, set_time[lane][i] + COUNT_LAG * core_period, EVENT_COUNT, 1);
     end
   endfunction
 
@@ -583,22 +618,26 @@ module pollux_thp_tb;
   endfunction
 
   // 0 not empty, 1 empty, 2 either
+  // A data block's pair is released about 100 symbols before its end, ahead of the decision point,
+  // so the lane is empty there when that block carries the last accepted word.
   function automatic int lane_empty(int lane, longint decision);
     int sent;
     sent = decoded_base[lane] + decoded_bits[lane] / 32;
     if (accepted_by(lane, decision - 2) > sent) return 0;
-    if (accepted_by(lane, decision + 2) == sent && decoded_bits[lane] == 0 && previous_kind[lane] == KIND_IDLE) return 1;
+    if (accepted_by(lane, decision + 2) == sent && decoded_bits[lane] == 0) return 1;
     return 2;
   endfunction
 
-  // States that the next block may take at this decision point
-  function automatic int allowed_states(int lane, longint decision);
+  // States that the block starting at edge start may take
+  function automatic int allowed_states(int lane, longint start);
     int requests;
     int mask;
     int empty;
     real at;
-    at = edge_at(decision);
-    requests = request_mask(lane, at - REQUEST_REACH * core_period, at);
+    longint decision;
+    decision = start - 35;
+    at = edge_at(start - DECISION_LEAD);
+    requests = request_mask(lane, at - REQUEST_COUNTED * core_period, at - REQUEST_MISSED * core_period);
     if (previous_kind[lane] == KIND_IDLE || previous_kind[lane] == KIND_DATA) begin
       mask = requests & (1 << ACTIVE);
       if (requests & ~(1 << ACTIVE)) begin
@@ -686,7 +725,7 @@ module pollux_thp_tb;
     int kind;
     start = block_start[lane];
     decision = start - 35;
-    allowed = allowed_states(lane, decision);
+    allowed = allowed_states(lane, start);
     if (block_train_ok[lane] && (allowed & (1 << TRAIN))) begin
       kind = KIND_TRAIN;
     end else if (allowed & (1 << ACTIVE)) begin
@@ -762,7 +801,7 @@ module pollux_thp_tb;
   // The line went quiet at a boundary
   function automatic void sleep_boundary(int lane, longint start);
     int allowed;
-    allowed = allowed_states(lane, start - 35);
+    allowed = allowed_states(lane, start);
     if (!(allowed & (1 << SLEEP))) begin
       fail($sformatf("%s went to SLEEP at edge %0d after a %0d block, although the requests allow only%s",
                      lane_name(lane), start, previous_kind[lane], mask_name(allowed)));
@@ -807,7 +846,7 @@ module pollux_thp_tb;
 
   function automatic void core_reset_clear();
     real at;
-    at = edge_at(cycle);
+    at = edge_at(cycle) + COUNT_LAG * core_period;
     for (int lane = 0; lane < 2; lane++) begin
       settle_replacements(lane);
       accepted_data[lane].delete();
