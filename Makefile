@@ -176,6 +176,7 @@ ci:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/generate_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
+	$(MAKE) lane-clock LANE_CLOCK_NETLIST=
 	$(MAKE) place check-floorplan early
 
 # Whole sign-off: the layout to GDS and the views, the command, then the project's own checks
@@ -218,7 +219,7 @@ OWN_DIR ?= $(BUILD_DIR)/own_checks
 VT_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/synth.v)
 OWN_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/place.odb)
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/cts.odb)
-OWN_CHECKS := reset-check vt-mix loop-slack clock-tree idle-power
+OWN_CHECKS := reset-check vt-mix loop-slack clock-tree idle-power lane-clock
 
 export OWN_DIR
 
@@ -254,3 +255,12 @@ clock-tree:
 idle-power:
 	@mkdir -p $(OWN_DIR)
 	DATABASE=$(OWN_DATABASE) $(PYTHON) scripts/idle_power.py 2>&1 | tee $(OWN_DIR)/idle_power.log
+
+# Lane clocks in link sleep, on the final netlist once it exists, else on the RTL
+LANE_CLOCK_NETLIST ?= $(wildcard $(BUILD_DIR)/final.v)
+
+.PHONY: lane-clock
+lane-clock:
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON) scripts/lane_clock_check.py $(if $(LANE_CLOCK_NETLIST),--netlist $(LANE_CLOCK_NETLIST)) \
+	  --work $(BUILD_DIR)/lane_clock 2>&1 | tee $(OWN_DIR)/lane_clock.log
