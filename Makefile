@@ -149,9 +149,20 @@ timing: $(BUILD_DIR)/final.odb
 	  MODE=$$mode DATABASE=$(BUILD_DIR)/final.odb $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log || exit 1; \
 	done
 
-# Draw the final layout
-picture: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/final.gds doc/final_layout.png
+# Report the worst paths of each mode by class on extracted wires
+PATHS_DATABASE ?= $(BUILD_DIR)/final.odb
+
+.PHONY: paths
+paths:
+	@mkdir -p $(LOGS)
+	for mode in func shift; do \
+	  MODE=$$mode DATABASE=$(PATHS_DATABASE) $(OPENROAD) flow/paths.tcl 2>&1 \
+	    | tee $(LOGS)/paths_$(basename $(notdir $(PATHS_DATABASE)))_$$mode.log || exit 1; \
+	done
+
+# Pictures of the final layout, one colour per unit (generated, committed)
+picture: $(BUILD_DIR)/final.odb
+	$(OPENROAD) -python flow/picture.py $< doc/final_layout.png doc/layout_small.png
 
 # Floorplan picture of the placed database, one colour per unit (generated, committed)
 floorplan-picture: $(BUILD_DIR)/place.odb
