@@ -275,3 +275,12 @@ lane-clock:
 	@mkdir -p $(OWN_DIR)
 	$(PYTHON) scripts/lane_clock_check.py $(if $(LANE_CLOCK_NETLIST),--netlist $(LANE_CLOCK_NETLIST)) \
 	  --work $(BUILD_DIR)/lane_clock 2>&1 | tee $(OWN_DIR)/lane_clock.log
+
+# Power by group at SS and TT on the idle-power check's activity
+.PHONY: power-figures
+power-figures:
+	@mkdir -p $(OWN_DIR)
+	for process in SS TT; do \
+	  PROCESS=$$process IDLE_DIR=$(OWN_DIR)/idle_power DATABASE=$(OWN_DATABASE) OUT_DIR=$(OWN_DIR)/power_figures \
+	    $(OPENROAD) scripts/power_figures.tcl 2>&1 | tee $(OWN_DIR)/power_figures_$$process.log || exit 1; \
+	done
