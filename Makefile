@@ -112,26 +112,50 @@ $(BUILD_DIR)/final.gds: $(STAMPS)/gds.md5
 	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/stream.log
 
 # Hand-off views of the final database
+# make -j runs the model sessions side by side.
 VIEWS := $(BUILD_DIR)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _slow.lib _fast.lib .spef .v .sdc .gds)
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_MODELS := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case)_max.lib $(VIEWS)/$(DESIGN)_$(case)_min.lib)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .spef .v .gds _func.sdc _shift.sdc) $(VIEW_MODELS)
+MODEL_COMPARISONS := $(foreach case,$(VIEW_CASES),$(BUILD_DIR)/reports/model_compare_$(case).rpt)
 
 .PHONY: views
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(MODEL_COMPARISONS)
 	@mkdir -p $(LOGS)
 	VIEW=check $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_check.log
+	$(PYTHON_EXE) scripts/check_abstract.py $(VIEWS)/$(DESIGN).lef doc/integration.rst 2>&1 | tee $(LOGS)/views_abstract.log
 
-$(STAMPS)/views.md5: $(BUILD_DIR)/final.odb flow/views.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+$(STAMPS)/views.md5: $(BUILD_DIR)/final.odb flow/views.tcl $(SETUP) FORCE
 	$(stamp)
 
-# Abstract, parasitics and constraints
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc &: $(STAMPS)/views.md5
+# Abstract and parasitics
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(STAMPS)/views.md5
 	@mkdir -p $(LOGS)
 	VIEW=physical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_physical.log
 
-# Timing model of one corner, in a session of its own
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef
+# Constraints of one mode with the port delays resolved
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/$(DESIGN)_%.sdc
 	@mkdir -p $(LOGS)
-	VIEW=model CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_$*.log
+	VIEW=constraints MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_constraints_$*.log
+
+# Max and min timing models of one mode and corner, in a session of their own
+$(VIEWS)/$(DESIGN)_%_max.lib $(VIEWS)/$(DESIGN)_%_min.lib: $(VIEWS)/$(DESIGN).spef flow/port_clocks.tcl \
+    $(addprefix flow/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES)))
+	@mkdir -p $(LOGS)
+	VIEW=model MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_$*.log
+
+# Hold each model to the block's own timing
+# The report is written only when every arc is on the pessimistic side.
+$(BUILD_DIR)/reports/model_compare_%.rpt: $(VIEWS)/$(DESIGN)_%_max.lib $(VIEWS)/$(DESIGN)_%_min.lib \
+    $(VIEWS)/$(DESIGN).lef flow/compare_models.tcl
+	@mkdir -p $(LOGS)
+	STEP=reference MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) flow/compare_models.tcl 2>&1 | tee $(LOGS)/model_reference_$*.log
+	STEP=compare MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) flow/compare_models.tcl 2>&1 | tee $(LOGS)/model_compare_$*.log
 
 # Netlist without fillers and taps, written with the final database
 $(VIEWS)/$(DESIGN).v: $(BUILD_DIR)/final.odb

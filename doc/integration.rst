@@ -9,31 +9,29 @@ Views
 -----
 
 ``make views`` writes every view into ``build/pollux_thp/views`` from the
-final database and ends with a check that each one is present and readable.
+final database. It then checks that each view reads, compares each timing
+model with the block's own timing (see `Timing models`_) and holds the
+abstract to the table in `Supply mesh`_.
 
-==================  ==============================  =========================================
-View                File                            Notes
-==================  ==============================  =========================================
-Layout              ``pollux_thp.gds``              streamed from the final database
-Abstract            ``pollux_thp.lef``              signal pins on M4 and M5, ``VDD`` and
-                                                    ``VSS`` on the M8 and M9 straps
-Timing              ``pollux_thp_slow.lib``,        SS and FF, each written in a session
-                    ``pollux_thp_fast.lib``         with only that corner loaded
-Parasitics          ``pollux_thp.spef``             extracted from the final layout
-Netlist             ``pollux_thp.v``                final Verilog, scan stitched, without
-                                                    fill and taps
-Constraints         ``pollux_thp.sdc``              ``func`` as the block was timed, with
-                                                    the port delays resolved
-==================  ==============================  =========================================
+==================  =====================================  ==========================================
+View                File                                   Notes
+==================  =====================================  ==========================================
+Layout              ``pollux_thp.gds``                     streamed from the final database
+Abstract            ``pollux_thp.lef``                     signal pins on M4 and M5, ``VDD`` and
+                                                           ``VSS`` straps on M8 and M9
+Timing              ``pollux_thp_MODE_CORNER_SIDE.lib``    ``func`` and ``shift``, ``slow`` (SS) and
+                                                           ``fast`` (FF), a ``max`` and a ``min`` view
+Parasitics          ``pollux_thp.spef``                    extracted from the final layout
+Netlist             ``pollux_thp.v``                       final Verilog, scan stitched, without
+                                                           fill and taps
+Constraints         ``pollux_thp_func.sdc``,               each mode as the block was timed, with
+                    ``pollux_thp_shift.sdc``               the port delays resolved
+==================  =====================================  ==========================================
 
-The timing models hold one arrival for each output, the latest, so a hold
-check at the top level that uses them is optimistic by up to 33 ps at SS
-and 13 ps at FF (the spread between the earliest and latest arrival at a
-scan output). The models cover ``func`` only. The written SDC names the
-final tree's reference registers, so it is read with the netlist and SPEF,
-not with the models. The SRAM timing is a typical view only, so every
-figure that depends on the SRAM is an estimate. The constraints derate the
-SRAM by 10% early and late for that reason.
+The written SDC names the final tree's reference registers, so it is read
+with the netlist and SPEF, not with the models. The SRAM timing is a typical
+view only, so every figure that depends on the SRAM is an estimate. The
+constraints derate the SRAM by 10% early and late for that reason.
 
 Pins and edges
 --------------
@@ -80,6 +78,106 @@ both run at 100 MHz and ``scan_en`` is 1. Both resets are asynchronous to
 their clocks and synchronized inside. Each must be held for its minimum length
 with its clock running (:doc:`interface`).
 
+Timing models
+-------------
+
+Each mode and corner has a max view, with the latest output changes, and a
+min view, with the earliest. Read both, so that setup at the top level uses
+the first and hold the second:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max pollux_thp_func_slow_max.lib
+   read_liberty -corner slow -min pollux_thp_func_slow_min.lib
+   read_liberty -corner fast -max pollux_thp_func_fast_max.lib
+   read_liberty -corner fast -min pollux_thp_func_fast_min.lib
+
+Every arc counts from the edge of its clock at the block's clock pin. The
+arcs include the block's derates (5% on cells and wires, 10% on the SRAM)
+and no clock uncertainty. You must apply at least the block's uncertainty of
+the written SDC at the block's clock pins. A top-level derate on the
+instance counts the block's variation a second time, which is pessimistic.
+Both views carry the same setup and hold checks.
+
+===============  ======================================  =========================================
+Arc              Table axes                              Pins
+===============  ======================================  =========================================
+Clock to output  clock transition, output load           every output, from the rising edge
+Setup, hold      clock transition, data transition       every input that has a port delay in the
+                                                         mode
+Insertion delay  none                                    ``core_clk`` and ``reg_clk``, earliest and
+                                                         latest register clock
+===============  ======================================  =========================================
+
+The tables run from 5 to 80 ps of transition and from 1 to 40 fF of load.
+Each input carries a ``max_transition`` of 80 ps and each output a
+``max_capacitance`` of 40 fF, so the top level's electrical checks flag a
+pin outside the tables. The points are timed on the final netlist and SPEF
+with only that corner's cells loaded. The midpoints between them are timed
+too, and every point is moved to the pessimistic side by 1.5 times the
+largest excess of a neighbouring midpoint over the straight line, so that
+interpolation between the points stays on the safe side. Every point also
+moves by a guard of 1.5 ps, because the delay calculation at an output steps
+by up to 2.1 ps between loads 1 fF apart, which no midpoint shows.
+
+``core_rst_n`` and ``reg_rst_n`` have a setup check and no hold check. The
+setup check is the block's own bound on the path from the pin to its reset
+synchronizer, one period of the clock without clock latency. ``scan_en``
+has no arcs, because each mode holds it constant. Use the insertion delay,
+taken at 5 ps of clock transition, to balance the top-level clock tree.
+
+``make views`` holds each pair of views to the block's own timing. It times
+the block on the final netlist and SPEF with the mode's constraints, derates
+and uncertainty included, and then a wrapper that holds the model in place of
+the block, under the same port conditions. For every port and edge, the
+margin is the block's slack less the model's, so a negative margin is an
+optimistic arc. ``make views`` stops on a negative margin or on a check that
+the model lacks. The ports are timed from and to their clock edge at the pin
+under three conditions, each with one transition at every input and a factor
+on the loads of the constraints (5 fF, 10 fF on the symbol outputs):
+
+=========  ==========  ===========
+Condition  Transition  Load factor
+=========  ==========  ===========
+interface  10 ps       1
+middle     27 ps       2.6
+upper      65 ps       3.7
+=========  ==========  ===========
+
+The least margins on the final database of run 11 were these (ps):
+
+=====  ======  =====  =====  =============  ===============
+Mode   Corner  Setup  Hold   Latest change  Earliest change
+=====  ======  =====  =====  =============  ===============
+func   slow    +1.52  +1.53  +1.50          +1.51
+func   fast    +1.52  +1.52  +1.49          +1.49
+shift  slow    +1.52  +1.53  +1.50          +1.51
+shift  fast    +1.52  +1.52  +1.49          +1.49
+=====  ======  =====  =====  =============  ===============
+
+The least margins are the 1.5 ps guard. The largest are the setup checks of
+``reg_rst_n`` (302 ps) and ``core_rst_n`` (42 ps), because the block's bound
+on them counts no clock uncertainty and the wrapper applies it. Apart from
+those, no margin exceeds 3.4 ps.
+
+Scan shift
+----------
+
+In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. Time shift at
+the top level with the shift models, read as above, or flat with
+``pollux_thp_shift.sdc`` on the netlist and SPEF. The scan data budget is in
+`Timing budgets`_.
+
+OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so a
+flat run with the shift constraints leaves every register behind a clock
+gate untimed. The shift models are made with the case analysis of
+``scan_en`` moved to its loads apart from the clock gates' SE pins, which
+passes the clock as SE at 1 does. Do the same in a flat run of your own.
+
+No view times a change of ``scan_en`` itself, because both modes hold it
+constant. The block was signed off in ``func`` and ``shift`` only, with no
+capture mode.
+
 Supplies and IR drop
 --------------------
 
@@ -91,9 +189,36 @@ the top's drop to the block's pins plus the block's own drop must stay within
 the limit. Each SRAM is counted as 1.2 mW at full rate (an estimate from the
 abstract model).
 
+Supply mesh
+-----------
+
+The supply pins are the block's own ``VDD`` and ``VSS`` straps on M8 and M9.
+The abstract has no other shape and no blockage on these layers, so your
+mesh can run over the block on the straps. A top-level strap over the
+outline must lie on a block strap of the same net, with the same width and
+centre line. The centre lines count from the lower-left corner of the
+outline and repeat at the pitch of each net across the block.
+
+=====  ==========  ====  ==========  ==========  ==================
+Layer  Direction   Net   Width       Pitch       First centre line
+=====  ==========  ====  ==========  ==========  ==================
+M8     horizontal  VSS   1.6 um      5.4 um      y = 4.16 um
+M8     horizontal  VDD   1.6 um      5.4 um      y = 6.86 um
+M9     vertical    VSS   1.6 um      5.4 um      x = 4.16 um
+M9     vertical    VDD   1.6 um      5.4 um      x = 6.86 um
+=====  ==========  ====  ==========  ==========  ==================
+
+``make views`` holds the abstract to this table and stops on a difference.
+
 Routing
 -------
 
-Signals inside the block use M1 to M7. M8 and M9 inside the outline carry the
-block's supply mesh. The abstract blocks every layer over the whole outline
-apart from the pins, so the top level does not route over the block.
+Signals inside the block use M1 to M7, which the abstract blocks over the
+whole outline apart from the pins. On M8 and M9 the gaps of 1.1 um between
+the straps are open. The block was timed without wires above it, so a
+top-level signal routed there couples onto the block's M7 wires outside the
+block's timing. Keep top-level signals off M8 and M9 over the block unless
+you time that coupling.
+
+Power
+-----
