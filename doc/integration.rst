@@ -222,3 +222,46 @@ you time that coupling.
 
 Power
 -----
+
+The figures below are from run 11's final layout with extracted wires, on
+the activity that the testbench gives the final netlist: the workload run's
+steady window for full load and the sleep run's window with both lanes in
+link sleep. The SS figures at full load are the sign-off's power check; the
+rest come from ``make power-figures``, which reads the idle-power check's
+activity and SPEF. The SRAM model is abstract and typical only, so every
+SRAM figure is an estimate. At full load each SRAM also carries the
+specification's 1.2 mW allowance, and in sleep, with its clock stopped, only
+the model's leakage.
+
+==========================  ===========  ===========  ===========  ===========
+Power, mW                   Full, SS     Full, TT     Sleep, SS    Sleep, TT
+==========================  ===========  ===========  ===========  ===========
+Registers                   4.47         5.65         0.54         0.65
+Logic                       2.71         3.37         0.10         0.01
+Clock tree                  4.51         5.52         0.70         0.78
+SRAMs (estimate)            27.86        27.85        1.03         1.03
+Total                       39.54        42.39        2.37         2.47
+Leakage, in the rows above  1.18         1.04         1.23         1.05
+==========================  ===========  ===========  ===========  ===========
+
+Almost all of the leakage is the SRAM model's 1.03 mW. The supply is 0.63 V
+at SS and 0.7 V at TT, so the average current of each rail (``VDD`` in,
+``VSS`` out) is 62.8 mA at full load and 3.8 mA in sleep at SS, and 60.6 mA
+and 3.5 mA at TT.
+
+The block's own static drop at full load and SS, by the sign-off's IR check
+in run 11, leaves the rest of the 3% (18.9 mV) to the top level:
+
+=====  ===================  ===================
+Rail   Block's own drop     Left to the top
+=====  ===================  ===================
+VDD    1.16% (7.3 mV)       1.84% (11.6 mV)
+VSS    1.76% (11.1 mV)      1.24% (7.8 mV)
+=====  ===================  ===================
+
+The block's figure assumes ideal feed points on its M9 straps, 15 for
+``VDD`` and 12 for ``VSS``, at a 40 um pitch for each rail, the two rails'
+points interleaved (``signoff/pollux_thp.sources.toml``, written by
+``make sources``). Bumps or a top-level mesh that reach the block's M9 more
+sparsely than this will raise the block's own drop, and the top level's
+budget must then shrink by the same amount.
