@@ -54,7 +54,7 @@ $(STAMPS)/groute.md5: $(BUILD_DIR)/cts.odb flow/groute.tcl flow/$(DESIGN)_func.s
 	$(stamp)
 $(STAMPS)/route.md5: $(BUILD_DIR)/groute.odb flow/route.tcl $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/eco.md5: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_apply.tcl $(SETUP) FORCE
+$(STAMPS)/eco.md5: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_repair.tcl flow/eco_apply.tcl $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/final.md5: $(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
@@ -96,9 +96,16 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Repair what the extracted wires show, and swap thresholds by slack
+# The first pass extracts and plans. A repair runs in a session of its own on
+# the database as routed, and a second pass then extracts the repaired one.
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.md5
 	@mkdir -p $(LOGS)
+	rm -f $(BUILD_DIR)/eco_plan.txt $(BUILD_DIR)/eco_swaps.txt
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	if [ "$$(head -n 1 $(BUILD_DIR)/eco_plan.txt)" = repair ]; then \
+	  $(OPENROAD) flow/eco_repair.tcl 2>&1 | tee $(LOGS)/eco_repair.log && \
+	  ECO_BASE=eco_repaired $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_repaired.log; \
+	fi
 	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(LOGS)/eco_apply.log
 
 # Fill and the final database, DEF and netlist

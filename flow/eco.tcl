@@ -3,7 +3,13 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/report.tcl
 
-load_stage route
+# The first pass reads the routed database. Once the repair session has
+# patched it, a second pass reads eco_repaired and only swaps thresholds.
+set base route
+if {[info exists ::env(ECO_BASE)]} {
+  set base $::env(ECO_BASE)
+}
+load_stage $base
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
@@ -12,20 +18,17 @@ set_dont_use $dont_use_cells
 
 # Extract the routed wires for both corners
 # Each corner reads the SPEF on its own, or the fast corner keeps the slow
-# corner's wire delays.
-proc read_extracted {} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco.spef
-  read_spef -corner slow $build_dir/eco.spef
-  read_spef -corner fast $build_dir/eco.spef
-}
+# corner's wire delays. Extraction drops the router's patches from this
+# session's database, so no database is saved and nothing is routed here.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_$base.spef
+read_spef -corner slow $build_dir/eco_$base.spef
+read_spef -corner fast $build_dir/eco_$base.spef
 
 # Read the constraints on the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints func
-read_extracted
 
 # Report slew, capacitance and timing on the routed wires
 proc report_eco {stage} {
@@ -36,12 +39,9 @@ proc report_eco {stage} {
   set cap_misses [sta::max_capacitance_violation_count]
   puts "$stage: $slew_misses slew and $cap_misses capacitance violations"
 }
-report_eco eco_before
+report_eco ${base}_extracted
 
 # Decide whether the routed database needs cells
-# Rerouting the changed nets of a routed database went wrong on run 08, with
-# over a million router markers and then a crash, so cells are added and
-# rerouted only where the extracted wires show a violation.
 set unbuffered 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -52,123 +52,45 @@ foreach port [$block getBTerms] {
 }
 set repair [expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 ||
   [scene_slack slow max] < 0 || [scene_slack fast min] < 0 || $unbuffered > 0}]
-puts "eco: $unbuffered unbuffered outputs, repair [expr {$repair ? {needed} : {not needed}}]"
+puts [format "eco: %d unbuffered outputs, setup %.1f ps at SS, hold %.1f ps at FF, repair %s" $unbuffered \
+  [scene_slack slow max] [scene_slack fast min] [expr {$repair ? "needed" : "not needed"}]]
 
-if {$repair} {
-  # Note every cell's master and place
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  global_route -start_incremental
-
-  # Buffer the output ports that a register drives directly
-  foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set buffer [buffer_output_port [$port getName]]
-      puts "eco: [$port getName] driven by [[$driver getInst] getName], buffered by [$buffer getName]"
-    }
-  }
-
-  # Buffer the nets whose extracted slew comes near the limit
-  # repair_design judges a net by its own wire estimate, which put these
-  # nets under the limit, so the nets are taken from the extracted slews.
-  # The 300 ps limit applies to the rest of the session too.
+# Hand a needed repair to a session of its own
+# The repair session reads the database as routed with this SPEF. The nets
+# whose extracted slew comes within the 300 ps limit go with it, because
+# repair_design judges a net by its own wire estimate, which put these nets
+# under the limit. A database that has been repaired once is not repaired
+# again: what remains goes to the sign-off.
+if {$repair && $base eq "route"} {
   set_max_transition 300 [current_design]
-  set slew_nets [dict create]
   report_check_types -max_slew -violators -digits 1 > $reports/eco_slew_nets.rpt
   set handle [open $reports/eco_slew_nets.rpt]
   set slew_report [read $handle]
   close $handle
+  set slew_nets [dict create]
   foreach line [split $slew_report \n] {
     if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       set net [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $pin_name]]]
-      dict set slew_nets [get_full_name $net] $net
-    }
-  }
-  set slew_buffers 0
-  dict for {name net} $slew_nets {
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      puts "eco: clock net $name left to the tree"
-      continue
-    }
-    incr slew_buffers
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net \
-      -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
-    puts "eco: $name buffered for slew"
-  }
-  puts "eco: $slew_buffers nets buffered for slew"
-
-  # Repair capacitance, then hold
-  # Hold is repaired with scan_en free and across the clocks, as at the tree.
-  repair_design -slew_margin 8 -cap_margin 8
-  unset_case_analysis [get_ports scan_en]
-  unset_path_exceptions -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-  repair_timing -hold -hold_margin 8
-  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -repair_tns 100 -sequence "sizeup,swap,buffer"
-
-  # Legalize the new and resized cells alone
-  # Every other cell is locked, so that its wires stay as routed.
-  set touched {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        puts "eco: clock net [get_full_name $net] left to the tree"
+        continue
       }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend touched $inst
+      dict set slew_nets [get_full_name $net] 1
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set handle [open $build_dir/eco_plan.txt w]
+  puts $handle repair
+  foreach name [dict keys $slew_nets] {
+    puts $handle [list slew $name]
   }
-  check_placement -verbose
-  puts "eco: [llength $touched] cells new, resized or moved"
-
-  # Drop the wires of every net on a changed cell
-  set nets [dict create]
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $nets] nets to route again"
-
-  # Route the changed nets
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -save_guide_updates -verbose 1
-  puts "eco: [detailed_route_num_drvs] violations after detailed routing"
-  check_antennas -report_file $reports/eco_antenna.rpt
-  global_connect
-  check_supplies
-
-  # Time the patched database
-  read_extracted
+  close $handle
+  puts "eco: repair planned with [dict size $slew_nets] nets to buffer for slew in $build_dir/eco_plan.txt"
+  exit
+}
+if {$base eq "route"} {
+  set handle [open $build_dir/eco_plan.txt w]
+  puts $handle none
+  close $handle
 }
 
 # Trade setup slack for leakage
@@ -239,13 +161,8 @@ puts [format "eco: %d cells on RVT, setup WNS %.1f ps at SS" [dict size $swapped
 report_eco eco_after
 
 # Hand the swaps to a fresh session
-# Extraction drops the router's patches from this session's database, so
-# the swaps are made again on the database as routed, or as repaired.
-set base route
-if {$repair} {
-  save_stage eco_repaired
-  set base eco_repaired
-}
+# Extraction dropped the router's patches from this session's database, so
+# the swaps are made again on the database as loaded.
 set handle [open $build_dir/eco_swaps.txt w]
 puts $handle $base
 dict for {name entry} $swapped {
