@@ -16,6 +16,11 @@ set reports $build_dir/reports
 file mkdir $reports
 set_dont_use $dont_use_cells
 
+# Read the constraints on the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints func
+
 # Extract the routed wires for both corners
 # Each corner reads the SPEF on its own, or the fast corner keeps the slow
 # corner's wire delays. Extraction drops the router's patches from this
@@ -24,11 +29,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_$base.spef
 read_spef -corner slow $build_dir/eco_$base.spef
 read_spef -corner fast $build_dir/eco_$base.spef
-
-# Read the constraints on the built tree
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_constraints func
 
 # Report slew, capacitance and timing on the routed wires
 proc report_eco {stage} {
