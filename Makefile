@@ -235,6 +235,14 @@ signoff: final views
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: done, verdict in $(BUILD_DIR)/signoff.log"
 
+# The release bars on the same build, after make RECORD=1 signoff
+# The command compares the figures with the record, so it runs on its own.
+.PHONY: release-check
+release-check:
+	@mkdir -p $(LOGS)
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff_release \
+	  --release 2>&1 | tee $(LOGS)/signoff_release.log
+
 clean:
 	rm -rf $(BUILD_DIR)
 
