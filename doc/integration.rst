@@ -13,20 +13,50 @@ final database. It then checks that each view reads, compares each timing
 model with the block's own timing (see `Timing models`_) and holds the
 abstract to the table in `Supply mesh`_.
 
-==================  =====================================  ==========================================
-View                File                                   Notes
-==================  =====================================  ==========================================
-Layout              ``pollux_thp.gds``                     streamed from the final database
-Abstract            ``pollux_thp.lef``                     signal pins on M4 and M5, ``VDD`` and
-                                                           ``VSS`` straps on M8 and M9
-Timing              ``pollux_thp_MODE_CORNER_SIDE.lib``    ``func`` and ``shift``, ``slow`` (SS) and
-                                                           ``fast`` (FF), a ``max`` and a ``min`` view
-Parasitics          ``pollux_thp.spef``                    extracted from the final layout
-Netlist             ``pollux_thp.v``                       final Verilog, scan stitched, without
-                                                           fill and taps
-Constraints         ``pollux_thp_func.sdc``,               each mode as the block was timed, with
-                    ``pollux_thp_shift.sdc``               the port delays resolved
-==================  =====================================  ==========================================
+Each view is written by the make target in the table. ``make views`` makes
+the targets it depends on first and copies the layout and netlist in.
+
+===========  ===================================  =======================  ==========================================
+View         File                                 Written by               Rests on
+===========  ===================================  =======================  ==========================================
+Layout       ``pollux_thp.gds``                   ``make gds``             the final database, streamed with the
+                                                                           kit's cell layouts by ``flow/stream.py``
+Abstract     ``pollux_thp.lef``                   ``make views``           the final database; signal pins on M4
+                                                  (``flow/views.tcl``)     and M5, ``VDD`` and ``VSS`` straps on M8
+                                                                           and M9, held to `Supply mesh`_ by
+                                                                           ``scripts/check_abstract.py``
+Timing       ``pollux_thp_MODE_CORNER_SIDE.lib``  ``make views``,          the final netlist and SPEF with one
+                                                  one session for each     corner's cells loaded, the SRAM's
+                                                  mode and corner          typical-only model with its 10% derate;
+                                                                           ``func`` and ``shift``, ``slow`` (SS)
+                                                                           and ``fast`` (FF), a ``max`` and a
+                                                                           ``min`` view, compared as in
+                                                                           `Timing models`_
+Parasitics   ``pollux_thp.spef``                  ``make views``           the final layout, extracted with the
+                                                                           platform's extraction rules
+Netlist      ``pollux_thp.v``                     ``make final``           the final database, scan stitched,
+                                                                           without fill and taps
+Constraints  ``pollux_thp_func.sdc``,             ``make views``           the committed constraints of each mode,
+             ``pollux_thp_shift.sdc``                                      read on the final tree, with the port
+                                                                           delays resolved
+===========  ===================================  =======================  ==========================================
+
+The figures on this page come from these runs and targets:
+
+======================  ===========================  ======================================================
+Figure                  Made by                      Rests on
+======================  ===========================  ======================================================
+Timing budgets          the committed constraints    the specification's interface timing
+Model margins           ``make views``               the final netlist and SPEF in the same timer
+                                                     (OpenSTA) as the models
+Power at full load, SS  ``make signoff``             the workload run's activity on the final netlist
+                        (power check)                and SPEF; 1.2 mW for each SRAM (estimate)
+Other power figures     ``make power-figures``       the idle-power check's activity and SPEF; the
+                                                     SRAM model's leakage in sleep (estimate)
+IR drop                 ``make signoff`` (ir check)  the feed points of ``signoff/pollux_thp.sources.toml``
+                                                     (``make sources``)
+Supply mesh             ``make views``               the final database's straps
+======================  ===========================  ======================================================
 
 The written SDC names the final tree's reference registers, so it is read
 with the netlist and SPEF, not with the models. The SRAM timing is a typical

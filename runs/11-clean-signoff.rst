@@ -45,19 +45,19 @@ Run 09 built the same RTL and the same pre-route flow (the floorplan now
 draws the outline that run 09 derived) at the same thread count. Every
 figure repeated to the last digit, so the build repeats.
 
-=========================  ==============  ==============
-Figure                     Run 09/10       Run 11
-=========================  ==============  ==============
-Placement setup, hold      +214.8, -11.5   +214.8, -11.5
-Clock tree setup, hold     +195.3, +13.9   +195.3, +13.9
-Global route setup, hold   +144.1, +10.6   +144.1, +10.6
-Router violations          0               0 (13,389 after the first pass)
-Routed setup, hold         +186.6, +7.0    +186.6, +7.0
-Threshold swaps            42,138          42,138
-Setup at SS, after the ECO +71.8           +71.8
-Hold at FF, after the ECO  +9.8            +9.8
-Placed cells               48,632          48,632
-=========================  ==============  ==============
+==========================  =============  ===============================
+Figure                      Run 09/10      Run 11
+==========================  =============  ===============================
+Placement setup, hold       +214.8, -11.5  +214.8, -11.5
+Clock tree setup, hold      +195.3, +13.9  +195.3, +13.9
+Global route setup, hold    +144.1, +10.6  +144.1, +10.6
+Router violations           0              0 (13,389 after the first pass)
+Routed setup, hold          +186.6, +7.0   +186.6, +7.0
+Threshold swaps             42,138         42,138
+Setup at SS, after the ECO  +71.8          +71.8
+Hold at FF, after the ECO   +9.8           +9.8
+Placed cells                48,632         48,632
+==========================  =============  ===============================
 
 Sign-off
 --------
