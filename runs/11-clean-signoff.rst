@@ -111,16 +111,16 @@ Setup at SS, ``shift``, final database: the five register-port inputs
 
 Hold at FF, final database:
 
-====  ===  ======  =====  ==================================================================
-Mode  #    Slack   Depth  Start to end
-====  ===  ======  =====  ==================================================================
-func  1    +9.8    0      ``lane1_precoder/y_fanout[8]`` to ``loop_plus[1][7]/SI``
-func  2    +12.4   3      ``lane0_precoder/staged[49]`` to ``tap_receiver/held[2]/SI``
-func  3    +13.7   3      ``lane0_precoder/swap_step[19]`` to ``tap_receiver/pending_taps0[0]/SI``
-shift 1    +16.5   3      ``reg_wdata[3]`` to ``registers/write_data[3]``
-shift 2    +17.9   3      ``reg_wdata[7]`` to ``registers/write_data[7]``
-shift 3    +19.9   3      ``reg_wdata[6]`` to ``registers/write_data[6]``
-====  ===  ======  =====  ==================================================================
+=====  ===  ======  =====  ==================================================================
+Mode   #    Slack   Depth  Start to end
+=====  ===  ======  =====  ==================================================================
+func   1    +9.8    0      ``lane1_precoder/y_fanout[8]`` to ``loop_plus[1][7]/SI``
+func   2    +12.4   3      ``lane0_precoder/staged[49]`` to ``tap_receiver/held[2]/SI``
+func   3    +13.7   3      ``lane0_precoder/swap_step[19]`` to ``tap_receiver/pending_taps0[0]/SI``
+shift  1    +16.5   3      ``reg_wdata[3]`` to ``registers/write_data[3]``
+shift  2    +17.9   3      ``reg_wdata[7]`` to ``registers/write_data[7]``
+shift  3    +19.9   3      ``reg_wdata[6]`` to ``registers/write_data[6]``
+=====  ===  ======  =====  ==================================================================
 
 Before the ECO the worst setup class was the precoder's one-tap loop
 (``lane1_precoder/y_loop[1]`` to ``y_fanout[9]`` and ``y_loop[9]``, depth
