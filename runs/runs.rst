@@ -39,4 +39,11 @@ ed34bea    20      groute      +144.1     0       +10.6     0         144.1/410.
 ed34bea    20      route       +186.6     0       +7.0      0         186.6/431.0  0       52,225  7,034     11
 ed34bea    20      ECO         +71.8      0       +9.8      \-        189.7/265.5  \-      52,225  7,034     11
 ed34bea    20      sign-off    +71.8      0       +9.8      \-        189.7/265.5  0       52,225  7,034     11
+7f83eef    20      synthesis   \-         \-      \-        \-        \-           \-      47,458  6,248     13
+7f83eef    20      placement   +214.8     0       -11.5     \-        214.8/464.2  \-      47,319  6,534     13
+7f83eef    20      clock tree  +195.3     0       +13.9     \-        195.3/444.4  \-      52,213  7,033     13
+7f83eef    20      groute      +144.1     0       +10.6     0         144.1/410.3  \-      \-      \-        13
+7f83eef    20      route       +186.6     0       +7.0      0         186.6/431.0  0       52,225  7,034     13
+7f83eef    20      ECO         +71.8      0       +9.8      \-        189.7/265.5  \-      52,225  7,034     13
+7f83eef    20      sign-off    +71.8      0       +9.8      \-        189.7/265.5  0       52,225  7,034     13
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========
