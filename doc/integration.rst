@@ -174,7 +174,8 @@ middle     27 ps       2.6
 upper      65 ps       3.7
 =========  ==========  ===========
 
-The least margins on the final database of run 11 were these (ps):
+The least margins on the final database of run 11 were these (ps); run 13,
+the release run, gave the same:
 
 =====  ======  =====  =====  =============  ===============
 Mode   Corner  Setup  Hold   Latest change  Earliest change
@@ -253,7 +254,9 @@ you time that coupling.
 Power
 -----
 
-The figures below are from run 11's final layout with extracted wires, on
+The figures below are from run 11's final layout, which run 13, the release
+run, repeated figure for figure (``make power-figures`` on its build gave
+the same values). They are taken with extracted wires, on
 the activity that the testbench gives the final netlist: the workload run's
 steady window for full load and the sleep run's window with both lanes in
 link sleep. The SS figures at full load are the sign-off's power check; the
@@ -280,7 +283,7 @@ at SS and 0.7 V at TT, so the average current of each rail (``VDD`` in,
 and 3.5 mA at TT.
 
 The block's own static drop at full load and SS, by the sign-off's IR check
-in run 11, leaves the rest of the 3% (18.9 mV) to the top level:
+in runs 11 and 13, leaves the rest of the 3% (18.9 mV) to the top level:
 
 =====  ===================  ===================
 Rail   Block's own drop     Left to the top
