@@ -7,7 +7,7 @@ Tomlinson-Harashima precoder with `TAPS` = 20 feedback taps that arrive from
 the back-channel receiver. It is hardened as one flat ASAP7 block,
 `pollux_thp`, at 800 MHz, with eight 256x64 SRAMs.
 
-![Routed layout of run 11, one colour per unit, SRAMs in grey](doc/layout_small.png)
+![Routed layout of release 1.0, one colour per unit, SRAMs in grey](doc/layout_small.png)
 
 Lane 0 lies above and lane 1 below, with the SRAM rows on the north and south
 edges, the precoders in the east and the register block in the north-east
@@ -16,12 +16,15 @@ the M8/M9 supply mesh and a key to the units (`make picture`).
 
 ## Targets and results
 
-The figures come from run 11 (`runs/11-clean-signoff.rst`): one
-`make RECORD=1 signoff` from a fresh clone at commit `ed34bea`, in a new
+The figures come from run 13 (`runs/13-release.rst`), the release run: one
+`make RECORD=1 signoff` from a fresh clone at commit `7f83eef`, in a new
 build folder at 8 threads, which gave `SIGNOFF PASS` with `signoff/pending`
 empty (28 checks passed, six not applicable), and every own check and the
-scan simulation passed. It repeated runs 09 and 10 to the last digit. SRAM
-power and timing rest on the abstract, typical-only model and are estimates.
+scan simulation passed. `make release-check` then passed the sign-off
+command's release bars on the same build (29 checks passed). Run 13 repeated
+run 11 (`runs/11-clean-signoff.rst`, commit `ed34bea`) to the last digit.
+SRAM power and timing rest on the abstract, typical-only model and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,24 +49,36 @@ power and timing rest on the abstract, typical-only model and are estimates.
 
 ## Status
 
-Signed off: `pollux_thp` of run 11, by one clean `make signoff` at commit
-`ed34bea`, both modes, with nothing open. The RTL and the outline are frozen
-(`doc/plan.rst`). CI runs `make ci`, which includes coverage.
+Signed off: release 1.0 of `pollux_thp`, by one clean `make signoff` at
+commit `7f83eef` (run 13), both modes, with nothing open, and the release
+bars of `make release-check`. The RTL and the outline are frozen
+(`doc/plan.rst`). CI runs `make ci`, which includes coverage; it passed at
+`7f83eef` on a clean clone with an empty HOME.
 
 Closed: the specification and interface (`doc/`), the review table for both
 reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20, the
 testbench, the constraints of both modes, the flow from synthesis through
-scan, clock tree, routing, the ECO stage, fill, GDS and the hand-off views,
-and the clean sign-off of run 11.
+scan, clock tree, routing, the ECO stage, fill, GDS and the hand-off views
+with their notes (`doc/integration.rst`), the clean sign-offs of runs 11 and
+13, and release 1.0.
 
 Open:
 
-- Release 1.0 is not declared. The testbench, the ECO stage, the views and
-  the own checks changed after run 11, so the release needs its own clean
-  `make signoff` at the release commit.
+- No clean `make signoff` ran at a commit after `7f83eef`. The later commits
+  change the ECO stage's repair branch (`flow/eco_repair.tcl`), which a
+  clean build does not take, add a probe under `tests/cases/`, and change
+  documents and run records.
 
 Known limits, none of them a check that failed:
 
+- The ECO stage's repair branch (slew buffers, hold and setup repair and a
+  reroute on the routed database) is shown on one case only, made by moving
+  the hold buffers of run 13's routed database to SLVT (run 12): it routed
+  clean, and the nine layout and timing checks of the sign-off command that
+  ran on the result passed. No database of the flow has needed it since
+  run 08. The repaired database keeps its clock wires as routed but loses
+  the tree's non-default rules, which a new router session would otherwise
+  hold against the clock pins' shapes.
 - The DRC deck ran on 50 of the die's 247 windows, which the command draws,
   and does not judge the 42,124 markers in the classes that stock blocks
   share. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells'
@@ -84,6 +99,24 @@ Known limits, none of them a check that failed:
   samples, their pessimism rests on a 1.5 ps guard on every arc.
 - `make lane-clock` probes the clocks at the SRAM macros only, not at the
   lanes' registers, and leaves the first 64 cycles of each sleep unjudged.
+
+## Release 1.0
+
+Release 1.0 is commit `7f83eef`, signed off by run 13
+(`runs/13-release.rst`): `make RECORD=1 signoff` from a fresh clone at that
+commit gave `SIGNOFF PASS` with `signoff/pending` empty, `own-checks: PASS`
+and `scan-sim: PASS`, and `make release-check` on the same build gave
+`SIGNOFF PASS` with the release bars. The hand-off is what `make views`
+writes at that commit: GDS, LEF, Liberty for each mode, corner and check,
+SPEF, the SDC of both modes and the netlist, with the integration notes in
+`doc/integration.rst` (pins, budgets, clocks, models, scan shift, supply
+mesh, routing over the block, power).
+
+Commits after `7f83eef` are not part of release 1.0. They make the ECO
+stage's repair branch route clean on a routed database (run 12,
+`runs/12-eco-repair.rst`), which the release build did not take, since its
+first ECO pass found nothing to repair, and they bring the documents and run
+records to runs 12 and 13.
 
 ## Using the repository
 
