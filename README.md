@@ -52,8 +52,9 @@ estimates.
 Signed off: release 1.0 of `pollux_thp`, by one clean `make signoff` at
 commit `7f83eef` (run 13), both modes, with nothing open, and the release
 bars of `make release-check`. The RTL and the outline are frozen
-(`doc/plan.rst`). CI runs `make ci`, which includes coverage; it passed at
-`7f83eef` on a clean clone with an empty HOME.
+(`doc/plan.rst`). CI runs `make ci`, which includes coverage; it passed on
+a clean clone with an empty HOME at `7f83eef` (12 min 53 s) and at `ec3a708`
+(13 min 33 s), after which only this README changed.
 
 Closed: the specification and interface (`doc/`), the review table for both
 reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20, the
