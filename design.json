@@ -5,6 +5,7 @@
     "rtl/thp_reset_sync.sv",
     "rtl/thp_clock_gate.sv",
     "rtl/thp_sram_256x64.sv",
+    "rtl/thp_metal_revision.sv",
     "rtl/thp_regs.sv",
     "rtl/thp_tap_rx.sv",
     "rtl/thp_precoder.sv",

@@ -34,6 +34,7 @@ module thp_regs #(
   localparam logic [15:0] ADDRESS_LANE0_BLOCKS = 16'h0010;
   localparam logic [15:0] ADDRESS_LANE1_BLOCKS = 16'h0014;
   localparam logic [15:0] ADDRESS_TAP_EVENTS = 16'h0018;
+  localparam logic [15:0] ADDRESS_REVISION = 16'h001C;
 
   localparam logic [31:0] ID_VALUE = {16'h5448, 8'h01, 8'(TAPS)};
 
@@ -56,6 +57,7 @@ module thp_regs #(
   logic [7:0]  applied0_sync;
   logic [7:0]  applied1_sync;
 
+  logic [3:0]  metal_revision;
   logic [31:0] read_value;
 
   // Register the port
@@ -163,6 +165,11 @@ module thp_regs #(
     .q     (applied1_sync)
   );
 
+  // Take the metal revision from its tie cells
+  thp_metal_revision #(.WIDTH(4), .VALUE(4'h0)) revision (
+    .revision (metal_revision)
+  );
+
   // Decode a Gray count
   function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
     logic [7:0] binary;
@@ -202,6 +209,9 @@ module thp_regs #(
         read_value[15:8] = gray_to_binary(replaced_sync);
         read_value[23:16] = gray_to_binary(applied0_sync);
         read_value[31:24] = gray_to_binary(applied1_sync);
+      end
+      ADDRESS_REVISION: begin
+        read_value[3:0] = metal_revision;
       end
       default: begin
         read_value = '0;
