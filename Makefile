@@ -46,7 +46,7 @@ $(STAMPS)/synth.md5: $(RTL) flow/synth.tcl flow/platform.tcl FORCE
 $(STAMPS)/floorplan.md5: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
     flow/power_grid.tcl flow/scan.tcl $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/place.md5: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/stitch.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+$(STAMPS)/place.md5: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/cts.md5: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
 	$(stamp)

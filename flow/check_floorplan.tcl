@@ -293,7 +293,9 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* $name]} {
+    continue
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
     if {![on_scan_enable [[$inst findITerm SE] getNet]] || [[$inst findITerm SI] getNet] eq "NULL"} {
       lappend plain "$name has no scan connections"

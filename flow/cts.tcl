@@ -251,6 +251,16 @@ puts [format "reg_clk: %d delay stages, mean arrival %.1f ps at SS against %.1f 
 report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
+# Hold the spare flops now that the tree is built
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flops held"
+
 # Time the balanced tree
 # Port delays count from the registers' mean clock arrival, so the
 # constraints are read again once the tree is final.

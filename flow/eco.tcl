@@ -116,7 +116,8 @@ set swapped [dict create]
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R rvt_name]} {
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch] ||
+      ![regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_R rvt_name]} {
     continue
   }
   set clocked [string match ICG* [$master getName]]

@@ -16,6 +16,16 @@ unset_case_analysis [get_ports scan_en]
 remove_buffers
 buffer_ports -buffer_cell $buffer_cell
 
+# Keep the metal revision's tie cells as the RTL has them
+set block [ord::get_db_block]
+foreach path [module_instances thp_metal_revision*] {
+  foreach inst [$block getInsts] {
+    if {[string first $path/ [$inst getName]] == 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Place globally with timing and routability in view
 global_placement -timing_driven -routability_driven -density 0.62
 
@@ -27,6 +37,9 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */$tie_low_cell/L] 0]
 repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */$tie_high_cell/H] 0]
+
+# Add the spare islands and place the revision ties
+source $flow_dir/spares.tcl
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
