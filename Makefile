@@ -323,3 +323,9 @@ power-figures:
 	  PROCESS=$$process IDLE_DIR=$(OWN_DIR)/idle_power DATABASE=$(OWN_DATABASE) OUT_DIR=$(OWN_DIR)/power_figures \
 	    $(OPENROAD) scripts/power_figures.tcl 2>&1 | tee $(OWN_DIR)/power_figures_$$process.log || exit 1; \
 	done
+
+# Mutants that the port-level bench leaves, killed or proved equivalent
+.PHONY: mutant-checks
+mutant-checks:
+	@mkdir -p $(BUILD_DIR)
+	$(PYTHON) tests/mutants/mutant_checks.py --work $(BUILD_DIR)/mutant_checks 2>&1 | tee $(BUILD_DIR)/mutant_checks.log
