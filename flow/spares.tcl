@@ -314,6 +314,8 @@ foreach lane {0 1} {
 
 # Place each island and tie its inputs
 set register_group [$block findGroup register_block]
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
 set spare_cells 0
 set spare_area 0.0
 set placed_islands 0
@@ -413,6 +415,17 @@ foreach island $islands {
     }
     incr spare_cells
     set spare_area [expr {$spare_area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight] / $dbu / $dbu}]
+  }
+
+  # Connect the supplies before the cells are held
+  # global_connect passes over dont_touch cells.
+  foreach cell $order {
+    foreach iterm [$cell getITerms] {
+      switch [[$iterm getMTerm] getSigType] {
+        POWER { $iterm connect $power_net }
+        GROUND { $iterm connect $ground_net }
+      }
+    }
   }
 
   # Leave the spares to later metal changes
