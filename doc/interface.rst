@@ -146,6 +146,7 @@ Address     Name                Access  Reset         Fields
 0x0018      ``TAP_EVENTS``      RO      0             [7:0] ``DROPPED``, [15:8] ``REPLACED``,
                                                       [23:16] ``APPLIED0``, [31:24] ``APPLIED1``,
                                                       each modulo 256
+0x001C      ``REVISION``        RO      0             [3:0] ``METAL``, the metal revision
 ==========  ==================  ======  ============  ============================================
 
 State and request codes are 0 ``SLEEP``, 1 ``ACTIVE``, 2 ``TRAIN``. A request
@@ -153,6 +154,11 @@ of 3 is stored and read back but acts as ``SLEEP``. ``LANEN_STATE`` is the
 state of the block at lane N's precoder input. ``LANEN_BLOCKS`` counts the
 boundaries into data blocks. ``APPLIEDN`` counts the sets that lane N has
 taken.
+
+``METAL`` is set in metal rather than held in flip-flops. Each bit is driven
+by one of a tie-high and tie-low pair placed side by side, so a metal-only
+stepping can change it. Release 1.1 reads 0x0. Writes to ``REVISION`` are
+ignored.
 
 Crossings
 ~~~~~~~~~

@@ -25,6 +25,10 @@ module pollux_thp_tb;
   localparam logic [15:0] ADDRESS_LANE0_BLOCKS = 16'h0010;
   localparam logic [15:0] ADDRESS_LANE1_BLOCKS = 16'h0014;
   localparam logic [15:0] ADDRESS_TAP_EVENTS = 16'h0018;
+  localparam logic [15:0] ADDRESS_REVISION = 16'h001C;
+
+  // Metal revision of this release
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0000;
 
   // Status and counter timelines
   localparam int LINE_STATE0 = 0;
@@ -1104,6 +1108,7 @@ module pollux_thp_tb;
       end
       ADDRESS_CTRL: return ctrl_value & 32'h33;
       ADDRESS_SCRATCH: return scratch_value;
+      ADDRESS_REVISION: return REVISION_VALUE;
       ADDRESS_STATUS, ADDRESS_LANE0_BLOCKS, ADDRESS_LANE1_BLOCKS, ADDRESS_TAP_EVENTS: begin
         known = 0;
         return 0;
@@ -2098,6 +2103,7 @@ module pollux_thp_tb;
     reg_read(ADDRESS_ID, value);
     reg_read(ADDRESS_CTRL, value);
     reg_read(ADDRESS_SCRATCH, value);
+    reg_read(ADDRESS_REVISION, value);
     read_counters();
 
     note("SCRATCH and CTRL patterns");
@@ -2131,13 +2137,22 @@ module pollux_thp_tb;
     reg_write_word(ADDRESS_TAP_EVENTS, 32'hFFFFFFFF);
     reg_read(ADDRESS_TAP_EVENTS, value);
 
+    note("REVISION reads the metal revision and ignores writes");
+    reg_write_word(ADDRESS_REVISION, 32'hFFFFFFFF);
+    reg_read(ADDRESS_REVISION, value);
+    reg_write_word(ADDRESS_REVISION, 32'h0000000F);
+    reg_read(ADDRESS_REVISION, value);
+    reg_write_word(ADDRESS_REVISION, $urandom);
+    reg_read(ADDRESS_REVISION, value);
+    reg_read(ADDRESS_ID, value);
+
     note("unmapped addresses read 0 and ignore writes");
-    unmapped = '{16'h001C, 16'h0020, 16'h0024, 16'h0040, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC,
+    unmapped = '{16'h001D, 16'h001E, 16'h001F, 16'h0020, 16'h0024, 16'h0040, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC,
                  16'hFFFF, 16'h0001, 16'h0002, 16'h0003, 16'h0005, 16'h0006, 16'h000D, 16'h000E, 16'h0011, 16'h001B};
     for (int i = 0; i < 12; i++) begin
       logic [15:0] address;
       address = $urandom;
-      if (address > 16'h001B) unmapped.push_back(address);
+      if (address > 16'h001F) unmapped.push_back(address);
     end
     reg_write_word(ADDRESS_SCRATCH, 32'h600DF00D);
     reg_write_word(ADDRESS_CTRL, 32'h00000000);
