@@ -172,8 +172,11 @@ nothing on its own.
 
 In the table, ``R`` is the ``reg_clk`` edge at which ``reg_ack`` rises for an
 access, where ``CTRL`` takes a written value and ``reg_rdata`` a read one.
-``Eo`` is the ``core_clk`` edge that loads the first symbol of a block into
-``outN_sym``, as for the tap link.
+``S`` is the first ``core_clk`` edge that samples a new ``CTRL`` value, within
+one cycle after ``R``. ``Eo`` is the ``core_clk`` edge that loads the first
+symbol of a block into ``outN_sym``, as for the tap link, and ``Es`` is the
+edge at which ``outN_en`` falls at a boundary into ``SLEEP``. ``Rr`` is the
+``reg_clk`` edge at which the synchronized register reset releases.
 
 ==================================  ============================================================
 Case                                Figure
@@ -195,6 +198,22 @@ than 2 ``reg_clk`` cycles           may return the last one that held for 2 cycl
                                     the count transfers
 core reset                          the core's values are 0 from the edge after the
                                     synchronized reset asserts
+read after a register reset         0 up to ``R`` = ``Rr + 4``. The crossings restart from 0 and
+                                    sample from ``Rr + 1`` on, so a later read follows the rows
+                                    above but returns 0 until two of those samples in succession
+                                    have agreed.
+request to leave ``ACTIVE``         ``inN_tready`` falls at edge ``S + 5`` at the latest, at most
+                                    6 cycles after ``R``. The last word of a frame that the
+                                    request closes transfers at that edge or earlier.
+request to leave ``SLEEP``          ``outN_en`` rises with the first symbol at edge ``S + 42``,
+                                    42 to 43 cycles after ``R``. A wake waits until lane control
+                                    has closed the clock gate at ``Es + 4``, so ``S`` counts as
+                                    ``Es + 1`` at the earliest. After a core reset, ``S`` is at
+                                    the earliest the first edge after the synchronized reset
+                                    releases.
+``inN_tready`` into ``ACTIVE``      rises at edge ``Eo - 2`` of an ``ACTIVE`` block that follows
+                                    a ``SLEEP`` or ``TRAIN`` block, and is low through every
+                                    ``SLEEP`` and ``TRAIN`` block before it
 ==================================  ============================================================
 
 Lane control reads the crossing's output at the decision edge, so a new
@@ -202,6 +221,11 @@ Lane control reads the crossing's output at the decision edge, so a new
 earlier. A write 5 cycles ahead is sampled in time even when the first sample
 misses it, and a write less than 4 cycles ahead is first sampled after
 ``Eo - 40``.
+
+Lane control acts on the crossing's output at the next edge, ``S + 4``, where
+it stops accepting words or starts a wake. The framer's ready register follows
+one edge later. A wake loads the block counter 38 edges ahead of the first
+symbol, 2 edges before the decision edge.
 
 The register block loads ``reg_rdata`` at ``R`` from the crossing's output,
 which holds the newest value that two successive samples agreed on, the later
@@ -263,6 +287,24 @@ sleep request against the end of a frame        if the frame closed by ``tlast``
                                                 request closes the frame after the last word
                                                 accepted
 request against a decision point                by the decision edge figure under Crossings
+last word against a decision edge ``D``         the lane counts as empty at ``D`` when every
+                                                word that transferred before ``D`` belongs to a
+                                                block that has started on the line, no frame
+                                                is open and ``inN_tready`` is low at ``D``, and
+                                                not otherwise. An open ``tready`` counts as a
+                                                word on its way, so no word transfers after a
+                                                decision edge at which the lane was empty.
+block of words against a decision edge ``D``    when a block's last word (the word with
+                                                ``tlast``, or the word that fills slot 2,054)
+                                                transfers at edge ``D - 2181`` or earlier, the
+                                                block decided at ``D`` is a data block. The
+                                                longest case is a block whose symbols all
+                                                follow its last word. That word reaches the
+                                                framer's symbol register 3 edges after it
+                                                transfers, the encoder sends the block's 2,176
+                                                RS symbols from the next edge on, and the
+                                                pair's full flag is set one edge after the
+                                                last of them.
 leave request after the last data block         the block after it takes the requested state,
                                                 with no idle block between, when the request
                                                 counts at its decision edge. The read side

@@ -57,14 +57,14 @@ module pollux_thp_tb;
   // Tap events and a core reset reach the counters one edge after the port event
   localparam int COUNT_LAG = 1;
 
-  // Margins in core cycles
-  // A request is given REQUEST_REACH cycles to close a frame or to start a wake.
-  localparam int REQUEST_REACH = 8;
-  localparam int READY_FALL = 10;
-  localparam int READY_LEAD = 45;
-  localparam int WAKE_EARLIEST = 35;
-  localparam int WAKE_LATEST = 63;
-  localparam int GATE_CLOSE = 16;
+  // Crossings restart after a register reset
+  localparam int READ_ZERO = 4;        // reads 0 up to Rr + 4
+
+  // Port figures in core cycles
+  localparam int READY_FALL = 6;       // tready low by R + 6
+  localparam int READY_RISE = 2;       // tready up at Eo - 2
+  localparam int WAKE_LEAD = 42;       // first symbol at S + 42
+  localparam int FILL_LATENCY = 2181;  // last word to decision edge
 
   // Run settings
   string test_name;
@@ -237,9 +237,11 @@ module pollux_thp_tb;
   int line_kind [LINES][$];
   int line_amount [LINES][$];
   real read_time [$];
+  longint read_edge [$];
   logic [15:0] read_address [$];
   logic [31:0] read_data [$];
   real reg_release_times [$];
+  longint reg_release_edges [$];
 
   function automatic void timeline(int line, real at, int kind, int amount);
     line_time[line].push_back(at);
@@ -279,18 +281,37 @@ module pollux_thp_tb;
     end
   endfunction
 
-  // Whether a read at time at may return value for this timeline
-  // After a register reset the crossings start from 0.
-  function automatic bit timeline_allows(int line, real at, int value, int modulus);
+  // Value of a timeline just before time at
+  function automatic int timeline_value(int line, real at, int modulus);
+    int current;
+    current = 0;
+    foreach (line_time[line][i]) begin
+      if (line_time[line][i] >= at) break;
+      current = (line_kind[line][i] == EVENT_SET) ? line_amount[line][i] : current + line_amount[line][i];
+    end
+    return current % modulus;
+  endfunction
+
+  // Whether a read at reg_clk edge edge_number (time at) may return value for this timeline
+  function automatic bit timeline_allows(int line, real at, longint edge_number, int value, int modulus);
     real from;
     real to;
+    real restart;
     real begin_time [$];
     int held [$];
     int current;
     int first;
     bit allowed;
+    bit agreed;
     from = at - READ_OLDEST * reg_period;
     to = at - READ_NEWEST * reg_period;
+
+    // Read 0 until the crossings sample again after a register reset
+    restart = -1.0e30;
+    foreach (reg_release_edges[i]) begin
+      if (edge_number >= reg_release_edges[i] && edge_number <= reg_release_edges[i] + READ_ZERO) return (value == 0);
+      if (edge_number > reg_release_edges[i]) restart = reg_release_times[i];
+    end
 
     // Split the timeline into the values held up to the newest sample
     current = 0;
@@ -321,8 +342,13 @@ module pollux_thp_tb;
       if (end_time - begin_time[i] >= READ_STABLE * reg_period) break;
     end
 
-    foreach (reg_release_times[i]) begin
-      if (at >= reg_release_times[i] && at <= reg_release_times[i] + 7.0 * reg_period && value == 0) allowed = 1;
+    // Keep 0 while no two successive samples since the reset have agreed
+    if (value == 0 && restart > -1.0e29) begin
+      agreed = 0;
+      for (real sample = restart + reg_period; sample + reg_period <= to + 0.5 * reg_period && !agreed; sample += reg_period) begin
+        agreed = (timeline_value(line, sample, modulus) == timeline_value(line, sample + reg_period, modulus));
+      end
+      if (!agreed) allowed = 1;
     end
     return allowed;
   endfunction
@@ -556,7 +582,7 @@ module pollux_thp_tb;
       if (total > 0 && last_word < accepted_last[lane].size() && !accepted_last[lane][last_word]) begin
         real from;
         real to;
-        from = accepted_time[lane][last_word] - REQUEST_REACH * core_period;
+        from = accepted_time[lane][last_word] - READY_FALL * core_period;
         to = (last_word + 1 < accepted_time[lane].size()) ? accepted_time[lane][last_word + 1] : $realtime;
         if ((request_mask(lane, from, to) & ~(1 << ACTIVE)) == 0) begin
           fail($sformatf("%s data block at edge %0d: frame closed after word %0d (accepted at edge %0d), which has no tlast, with no request to leave ACTIVE",
@@ -621,33 +647,32 @@ module pollux_thp_tb;
     return -1;
   endfunction
 
-  // 0 not empty, 1 empty, 2 either
-  // A data block's pair is released about 100 symbols before its end, ahead of the decision point,
-  // so the lane is empty there when that block carries the last accepted word.
-  function automatic int lane_empty(int lane, longint decision);
+  // Whether the lane is empty at a decision edge
+  // A data block's pair is released about 100 symbols before its end, ahead of the decision edge,
+  // so the lane is empty there when that block carries the last accepted word. An open tready
+  // counts as a word on its way.
+  function automatic bit lane_empty(int lane, longint decision);
     int sent;
     sent = decoded_base[lane] + decoded_bits[lane] / 32;
-    if (accepted_by(lane, decision - 2) > sent) return 0;
-    if (accepted_by(lane, decision + 2) == sent && decoded_bits[lane] == 0) return 1;
-    return 2;
+    if (accepted_by(lane, decision - 1) > sent) return 0;
+    if (ready_log[lane][(decision - 1) & 8191]) return 0;
+    return (decoded_bits[lane] == 0);
   endfunction
 
   // States that the block starting at edge start may take
   function automatic int allowed_states(int lane, longint start);
     int requests;
     int mask;
-    int empty;
     real at;
     longint decision;
-    decision = start - 35;
-    at = edge_at(start - DECISION_LEAD);
+    decision = start - DECISION_LEAD;
+    at = edge_at(decision);
     requests = request_mask(lane, at - REQUEST_COUNTED * core_period, at - REQUEST_MISSED * core_period);
     if (previous_kind[lane] == KIND_IDLE || previous_kind[lane] == KIND_DATA) begin
       mask = requests & (1 << ACTIVE);
       if (requests & ~(1 << ACTIVE)) begin
-        empty = lane_empty(lane, decision);
-        if (empty != 1) mask |= 1 << ACTIVE;
-        if (empty != 0) mask |= requests & ~(1 << ACTIVE);
+        if (lane_empty(lane, decision)) mask |= requests & ~(1 << ACTIVE);
+        else mask |= 1 << ACTIVE;
       end
     end else begin
       mask = requests;
@@ -764,12 +789,12 @@ module pollux_thp_tb;
     if (kind == KIND_IDLE) begin
       longint complete;
       complete = block_complete_edge(lane);
-      if (complete >= 0 && complete + RS_SYMBOLS + BLOCK_SYMBOLS + 400 < decision) begin
+      if (complete >= 0 && complete + FILL_LATENCY <= start - DECISION_LEAD) begin
         fail($sformatf("%s sent an idle block at edge %0d although a full block of words was accepted by edge %0d",
                        lane_name(lane), start, complete));
       end
     end
-    if (kind == KIND_TRAIN && ready_seen(lane, start + READY_FALL, start + BLOCK_SYMBOLS - READY_LEAD)) begin
+    if (kind == KIND_TRAIN && ready_seen(lane, start, start + BLOCK_SYMBOLS - READY_RISE - 1)) begin
       fail($sformatf("%s tready was high during the TRAIN block at edge %0d", lane_name(lane), start));
     end
     if (kind == KIND_DATA && block_bad_level[lane] < 0) begin
@@ -826,18 +851,39 @@ module pollux_thp_tb;
     line_running[lane] = 0;
   endfunction
 
+  // Earliest first symbol after the lane went quiet or left core reset
+  // A wake waits for the gate to close after the quiet edge, and a core reset release acts as a new request.
+  function automatic real wake_floor(int lane);
+    real quiet;
+    quiet = (core_release_time > asleep_time[lane]) ? core_release_time : asleep_time[lane];
+    return quiet + (WAKE_LEAD + 1) * core_period;
+  endfunction
+
   // The line came up after a sleep
   function automatic void wake_start(int lane, longint start);
     real since;
     real at;
+    real floor;
     at = edge_at(start);
     since = request_awake_since[lane];
-    if (core_release_time > since && since < at) since = core_release_time;
-    if (since < at && since > asleep_time[lane] + 30.0 * core_period && at < since + WAKE_EARLIEST * core_period) begin
-      fail($sformatf("%s woke at edge %0d, %0.1f ns after the request, earlier than the decision lead allows",
-                     lane_name(lane), start, at - since));
+    floor = wake_floor(lane);
+
+    // Check the first symbol against the wake figure
+    if (at < floor) begin
+      fail($sformatf("%s woke at edge %0d, %0.1f ns before the first edge that the quiet edge or the core reset release allows",
+                     lane_name(lane), start, floor - at));
     end
-    if (ready_asleep_first[lane] >= 0 && ready_asleep_first[lane] < start - READY_LEAD) begin
+    if (since < at && at < since + WAKE_LEAD * core_period) begin
+      fail($sformatf("%s woke at edge %0d, %0.1f ns after the request, less than %0d cycles",
+                     lane_name(lane), start, at - since, WAKE_LEAD));
+    end
+    if (since < at && at > since + (WAKE_LEAD + 1) * core_period && at > floor) begin
+      fail($sformatf("%s woke at edge %0d, %0.1f ns after the request, more than %0d cycles",
+                     lane_name(lane), start, at - since, WAKE_LEAD + 1));
+    end
+
+    // Check that tready waited for the first block
+    if (ready_asleep_first[lane] >= 0 && ready_asleep_first[lane] < start - READY_RISE) begin
       fail($sformatf("%s tready was high at edge %0d while asleep, %0d cycles before the first block",
                      lane_name(lane), ready_asleep_first[lane], start - ready_asleep_first[lane]));
     end
@@ -1022,12 +1068,12 @@ module pollux_thp_tb;
       return;
     end
     if (in_ready[lane] !== 1'b0 && in_ready[lane] !== 1'b1) fail($sformatf("%s tready is %b", lane_name(lane), in_ready[lane]));
-    if (in_ready[lane] === 1'b1 && !(request_mask(lane, now - READY_FALL * core_period, now) & (1 << ACTIVE))) begin
-      fail($sformatf("%s tready is high although the request has not been ACTIVE for %0d cycles", lane_name(lane), READY_FALL));
+    if (in_ready[lane] === 1'b1 && !(request_mask(lane, edge_at(cycle) - (READY_FALL - 1) * core_period, now) & (1 << ACTIVE))) begin
+      fail($sformatf("%s tready is high although the request has not been ACTIVE for %0d cycles", lane_name(lane), READY_FALL - 1));
     end
     if (lane_asleep[lane] && core_sync == 3'b111) begin
       if (in_ready[lane] === 1'b1 && ready_asleep_first[lane] < 0) ready_asleep_first[lane] = cycle;
-      if (ready_asleep_first[lane] >= 0 && cycle == ready_asleep_first[lane] + READY_LEAD) begin
+      if (ready_asleep_first[lane] >= 0 && cycle == ready_asleep_first[lane] + READY_RISE) begin
         fail($sformatf("%s tready rose at edge %0d while the lane sleeps, and no block followed", lane_name(lane), ready_asleep_first[lane]));
       end
     end
@@ -1035,16 +1081,13 @@ module pollux_thp_tb;
 
   // A lane asked to leave SLEEP must start a block in time
   function automatic void wake_step(int lane);
-    real since;
-    real gate;
+    real deadline;
     if (!lane_asleep[lane] || core_sync != 3'b111 || wake_reported[lane]) return;
     if (request_state(request_now[lane]) == SLEEP) return;
-    since = request_awake_since[lane] + REQUEST_REACH * core_period;
-    gate = asleep_time[lane] + GATE_CLOSE * core_period;
-    if (gate > since) since = gate;
-    if (core_release_time + REQUEST_REACH * core_period > since) since = core_release_time + REQUEST_REACH * core_period;
-    if ($realtime > since + (WAKE_LATEST - REQUEST_REACH) * core_period) begin
-      fail($sformatf("%s did not start a block within %0d cycles of the request to leave SLEEP", lane_name(lane), WAKE_LATEST));
+    deadline = request_awake_since[lane] + (WAKE_LEAD + 1) * core_period;
+    if (wake_floor(lane) > deadline) deadline = wake_floor(lane);
+    if (edge_at(cycle) > deadline) begin
+      fail($sformatf("%s did not start a block within %0d cycles of the request to leave SLEEP", lane_name(lane), WAKE_LEAD + 1));
       wake_reported[lane] = 1;
     end
   endfunction
@@ -1166,6 +1209,7 @@ module pollux_thp_tb;
             end
           end else begin
             read_time.push_back(at);
+            read_edge.push_back(reg_cycle);
             read_address.push_back(request_addr_before);
             read_data.push_back(reg_rdata);
           end
@@ -1190,7 +1234,10 @@ module pollux_thp_tb;
       ctrl_value = 0;
       scratch_value = 0;
     end
-    if (!reg_sync_before[2] && reg_sync[2]) reg_release_times.push_back(at);
+    if (!reg_sync_before[2] && reg_sync[2]) begin
+      reg_release_times.push_back(at);
+      reg_release_edges.push_back(reg_cycle);
+    end
 
     request_register = in_reset ? 1'b0 : sampled_req;
     request_write_before = sampled_write;
@@ -1455,7 +1502,7 @@ module pollux_thp_tb;
           for (int lane = 0; lane < 2; lane++) begin
             int field;
             field = (value >> (4 * lane)) & 3;
-            if (!timeline_allows(LINE_STATE0 + lane, read_time[i], field, 4)) begin
+            if (!timeline_allows(LINE_STATE0 + lane, read_time[i], read_edge[i], field, 4)) begin
               fail($sformatf("STATUS read at %0.1f ns gives lane %0d state %0d, which the lane did not hold then", read_time[i], lane, field));
               if (verbose) show_timeline(LINE_STATE0 + lane, read_time[i]);
             end
@@ -1465,21 +1512,21 @@ module pollux_thp_tb;
           int lane;
           lane = (read_address[i] == ADDRESS_LANE1_BLOCKS);
           if ((value & ~32'hFF) != 0) fail($sformatf("LANE%0d_BLOCKS read %08h has bits set above bit 7", lane, value));
-          if (!timeline_allows(LINE_BLOCKS0 + lane, read_time[i], value & 255, 256)) begin
+          if (!timeline_allows(LINE_BLOCKS0 + lane, read_time[i], read_edge[i], value & 255, 256)) begin
             fail($sformatf("LANE%0d_BLOCKS read at %0.1f ns gives %0d, which the count did not hold then", lane, read_time[i], value & 255));
           end
         end
         ADDRESS_TAP_EVENTS: begin
-          if (!timeline_allows(LINE_DROPPED, read_time[i], value[7:0], 256)) begin
+          if (!timeline_allows(LINE_DROPPED, read_time[i], read_edge[i], value[7:0], 256)) begin
             fail($sformatf("TAP_EVENTS read at %0.1f ns gives DROPPED %0d, which the count did not hold then", read_time[i], value[7:0]));
           end
-          if (!timeline_allows(LINE_REPLACED, read_time[i], value[15:8], 256)) begin
+          if (!timeline_allows(LINE_REPLACED, read_time[i], read_edge[i], value[15:8], 256)) begin
             fail($sformatf("TAP_EVENTS read at %0.1f ns gives REPLACED %0d, which the count did not hold then", read_time[i], value[15:8]));
           end
-          if (!timeline_allows(LINE_APPLIED0, read_time[i], value[23:16], 256)) begin
+          if (!timeline_allows(LINE_APPLIED0, read_time[i], read_edge[i], value[23:16], 256)) begin
             fail($sformatf("TAP_EVENTS read at %0.1f ns gives APPLIED0 %0d, which the count did not hold then", read_time[i], value[23:16]));
           end
-          if (!timeline_allows(LINE_APPLIED0 + 1, read_time[i], value[31:24], 256)) begin
+          if (!timeline_allows(LINE_APPLIED0 + 1, read_time[i], read_edge[i], value[31:24], 256)) begin
             fail($sformatf("TAP_EVENTS read at %0.1f ns gives APPLIED1 %0d, which the count did not hold then", read_time[i], value[31:24]));
           end
         end
@@ -2298,6 +2345,16 @@ module pollux_thp_tb;
       read_counters();
       write_ctrl(ACTIVE, ACTIVE);
       wait_cycles($urandom_range(2500, 800));
+    end
+
+    note("STATUS reads from 3 to 6 cycles after the register reset releases");
+    for (int delay = 3; delay <= 6; delay++) begin
+      logic [31:0] value;
+      pulse_reg_reset(4);
+      repeat (delay) @(negedge reg_clk);
+      reg_read(ADDRESS_STATUS, value);
+      write_ctrl(ACTIVE, ACTIVE);
+      wait_cycles(400);
     end
 
     note("register reset alone puts the lanes to sleep and keeps the counters");
