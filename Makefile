@@ -219,7 +219,9 @@ ci:
 	$(PYTHON) model/generate_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	$(MAKE) lane-clock LANE_CLOCK_NETLIST=
+	$(MAKE) mutant-checks
 	$(MAKE) place check-floorplan early
+	$(MAKE) spare-check spare-faults OWN_DATABASE=$(BUILD_DIR)/place.odb
 
 # Whole sign-off: the layout to GDS and the views, the command, then the project's own checks
 # The own checks and the scan simulation run in a second make, which finds
@@ -269,7 +271,7 @@ OWN_DIR ?= $(BUILD_DIR)/own_checks
 VT_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/synth.v)
 OWN_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/place.odb)
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/cts.odb)
-OWN_CHECKS := reset-check vt-mix loop-slack clock-tree idle-power lane-clock
+OWN_CHECKS := reset-check vt-mix loop-slack clock-tree idle-power lane-clock spare-check mutant-checks
 
 export OWN_DIR
 
@@ -305,6 +307,18 @@ clock-tree:
 idle-power:
 	@mkdir -p $(OWN_DIR)
 	DATABASE=$(OWN_DATABASE) $(PYTHON) scripts/idle_power.py 2>&1 | tee $(OWN_DIR)/idle_power.log
+
+# Spare islands and the metal revision, held to the plan and to the placed database
+SPARE_REFERENCE ?= $(BUILD_DIR)/place.odb
+
+.PHONY: spare-check spare-faults
+spare-check:
+	DATABASE=$(OWN_DATABASE) REFERENCE=$(SPARE_REFERENCE) scripts/run_openroad.sh spare_check scripts/spare_check.tcl
+
+# The spare check on planted faults, each of which it must catch
+spare-faults: $(BUILD_DIR)/place.odb
+	@mkdir -p $(OWN_DIR)
+	DATABASE=$(BUILD_DIR)/place.odb WORK=$(BUILD_DIR)/spare_faults scripts/spare_faults.sh 2>&1 | tee $(OWN_DIR)/spare_faults.log
 
 # Lane clocks in link sleep, on the final netlist once it exists, else on the RTL
 LANE_CLOCK_NETLIST ?= $(wildcard $(BUILD_DIR)/final.v)

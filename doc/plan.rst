@@ -38,7 +38,7 @@ Shared units are the tap-link receiver ``thp_tap_rx`` with the pending tap
 sets, the register block ``thp_regs`` on ``reg_clk``, and the wrappers
 ``thp_sync``, ``thp_reset_sync``, ``thp_clock_gate`` and ``thp_sram_256x64``.
 
-``TAPS`` is the only sizing parameter of the top. It is 16, chosen at the
+``TAPS`` is the only sizing parameter of the top. It is 20, chosen at the
 first synthesis to bring the block nearest 48,000 cells (see the run table),
 and it is never overridden below the top.
 
