@@ -489,10 +489,107 @@ corner.
 LVT is the primary threshold (flip-flops and clock tree). SLVT is used only
 where the loop needs it, within 25% of cells.
 
+Spare cells
+-----------
+
+The base layers carry spare-cell islands, so that a logic fix after tape-out
+can be made in metal alone. Each island holds the gates and flip-flops for a
+small fix of the logic around it. The fixes that the spares must serve, and
+what each costs, are these.
+
+==============================================  ===============  =====  =====
+Fix                                             Clock            Gates  Flops
+==============================================  ===============  =====  =====
+an 8-bit counter of the tap receiver or the     ``core_clk``     5      0
+register block saturates instead of wrapping    or ``reg_clk``
+(a match on the count and a gate on its enable)
+a register field's reset value changed          ``reg_clk``      2      0
+(an OR with the reset for each bit)
+a register's address decode changed             ``reg_clk``      3      0
+(inverters and one XOR on the compare)
+a control level inverted or gated               any              1      0
+one register stage added on a control path      any              1      1
+(the flop and the gate that resets it)
+an output held by an added term                 lane's gated     11     1
+(``outN_en`` and the ten ``outN_sym`` bits,     branch
+with the term registered)
+==============================================  ===============  =====  =====
+
+Every island has the same mix, so that any of these fixes can be made from
+the nearest one. It holds 19 gates: three NAND2 and three NOR2, two INVx1 and
+one INVx2, one each of NAND3, NOR3, XOR2, XNOR2, AOI21, OAI21, AOI22 and
+AO22, and one each of BUFx2 and BUFx4. The kit has no multiplexer cell, so
+AO22 with an inverter on its select serves as one. The island also holds two
+scan flip-flops (SDFHx1), four tie-low cells and one tie-high cell, 26 cells
+in all. The gates are of drive x1 (x2 and x4 for one inverter and one buffer,
+to drive a longer wire), like most of the logic that they would patch. Every
+spare is LVT, the primary threshold, so that a spare on a fixed path is as
+fast as the cells around it. A threshold is a base layer and cannot be changed
+by a metal fix.
+
+Islands are placed after global placement, 27 of them, with 702 spare cells
+in all (1.5% of the 47,504 cells of synthesis) and 80.3 um2:
+
+* A six by four grid covers the core at a pitch of 30.3 um by 30.2 um. Each
+  grid point gets an island at the nearest free place within 25 um. The four
+  points over the inner banks of the bank pairs have no room that near and
+  get none.
+* The register block has two islands in its fence, at a quarter and three
+  quarters of its width.
+* The tap receiver and each lane control have an island at the centre of
+  their cells, and each lane has one beside the registers that drive its
+  output ports.
+
+An island is never placed in a bank channel or over a macro's halo, nor
+within 2 um of a precoder loop cell (the fan-in of the loop registers back to
+the registers that start it) as global placement leaves them, so that it
+never lengthens a loop wire. Legalization may later set a loop cell beside an
+island. With this plan every cell outside the bank pairs lies within 24 um of
+an island, a cell of the register block within 12 um, and a cell in a bank
+channel within 50 um. Each centre island lies within 10 um of the centre it
+serves.
+
+Each island's two flip-flops are clocked from the branches of the logic
+around it. A grid island has one on the free ``core_clk`` branch and one on
+the gated branch of the lane whose half it lies in. The register islands have
+two on ``reg_clk``, the tap receiver and lane control islands two on the free
+branch, and each output island two on its lane's gated branch. They are
+connected before the clock tree is built, so the tree balances them like any
+other sink. Their data, scan enable and scan input are tied low. They stay
+out of the scan chains, so that their outputs stay unloaded and the eight
+chains keep their lengths, within 10% of each other. A fix that uses one
+can join it to a chain in the same metal change, because it is a scan
+flip-flop.
+
+Every spare input is tied to a tie-low cell of its own island, never to a
+rail, so that a metal change can free it. A tie cell holds at most 12
+inputs. The tie-high cell is left unloaded for a fix that needs a 1. Spare
+outputs drive nothing. The flow places the islands as fixed cells and marks
+their gates, tie cells and tie nets dont_touch when it adds them, and the
+flip-flops once the clock tree is built, because the tree builder stops on a
+dont_touch flip-flop. No later repair, buffering or threshold swap touches
+them. A typical fix changes the signal wires on M2 to M5 and the vias V1 to
+V4, where the signal routing of the block lies. A spare's pins are on M1, so
+the router's M1 access patches at those pins may change too. The layers below
+M1 never change.
+
+The register block's ``REVISION`` register gives the metal revision
+(:doc:`interface`). Each of its bits has its own tie-high and tie-low cell,
+placed side by side in the register block, and is wired to one of them, so a
+stepping moves the bit's connection from one cell to the other in metal.
+
+The spare check of the sign-off holds the final database to this plan: the
+islands and their mix, each island's place and each unit's reach, the ties,
+the unloaded outputs, the clock branch of each flip-flop, the revision pairs
+and their value against the RTL, and every spare unchanged from placement
+on. It fails on a removed, resized or swapped spare, an input tied to a rail,
+a loaded output and a revision bit moved in metal alone.
+
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit ``7798cfa``, the last change to
-``rtl/``. The whole sign-off of the routed layout (run 08) called for no RTL
-change. A later change to ``rtl/`` needs a reason from a report, a review or
-a failing test, named in its commit message and in the run table.
+The RTL is frozen at the state of commit ``db24b9c``, the last change to
+``rtl/``. Its only change since the frozen state of release 1.0 (commit
+``7798cfa``) is the metal revision field. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit message
+and in the run table.

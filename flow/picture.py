@@ -20,7 +20,7 @@ lane_colours = {
 }
 unit_colours = {
     "tap_receiver": (0, 114, 178), "registers": (150, 70, 200), "synchronizers": (0, 200, 200),
-    "clock tree": (70, 70, 70), "top level": (190, 190, 190),
+    "clock tree": (70, 70, 70), "top level": (190, 190, 190), "spares": (255, 0, 255),
 }
 for name, colour in lane_colours.items():
     unit_colours[f"lane0_{name}"] = colour
@@ -39,6 +39,8 @@ def unit_of(name):
         return prefix
     if prefix.startswith(("clkbuf", "clkload", "delaybuf")):
         return "clock tree"
+    if prefix.startswith("spare_"):
+        return "spares"
     return "top level"
 
 
@@ -54,6 +56,7 @@ print(f"picture: read {database}")
 # Collect the cells by unit, leaving out the fillers and tap cells
 cells = {}
 marked = kdb.Region()
+islands = kdb.Region()
 found = set()
 srams = kdb.Region()
 skipped = 0
@@ -69,6 +72,8 @@ for inst in block.getInsts():
         continue
     cells.setdefault(unit_of(inst.getName()), kdb.Region()).insert(shape)
     prefix = inst.getName().split("/")[0]
+    if prefix.startswith("spare_"):
+        islands.insert(shape)
     if prefix in small_units:
         marked.insert(shape)
         found.add(prefix)
@@ -159,6 +164,13 @@ def draw_die(image, step, detail):
     paint(image, coverage(halo, step, columns, rows), (255, 255, 255))
     paint(image, coverage(ring, step, columns, rows), (0, 0, 0))
 
+    # Box the spare islands in their own colour
+    merged = islands.sized(step).merged()
+    halo = merged.sized(6 * step) - merged.sized(2 * step)
+    ring = merged.sized(5 * step) - merged.sized(3 * step)
+    paint(image, coverage(halo, step, columns, rows), (255, 255, 255))
+    paint(image, coverage(ring, step, columns, rows), unit_colours["spares"])
+
     # Draw each strap as a line on its centre
     # At full width the M8 and M9 straps would cover four fifths of the core.
     for (net_name, layer), boxes in straps.items():
@@ -180,10 +192,10 @@ def draw_legend(image):
           "drawn as centre lines.", 0, 20, 12, (80, 80, 80))
     labels = ["framer", "RS encoder", "interleaver", "mapper", "precoder", "lane control", "clock gate (boxed)",
               "tap receiver", "register block", "synchronizers (boxed)", "clock tree", "other top-level cells",
-              "SRAM macro", "signal wires", "VDD straps, M8 and M9", "VSS straps, M8 and M9"]
+              "SRAM macro", "signal wires", "VDD straps, M8 and M9", "VSS straps, M8 and M9", "spare islands (boxed)"]
     entries = [[f"lane{lane}_{name}" for lane in (0, 1)] for name in lane_colours]
     entries += [[unit] for unit in ("tap_receiver", "registers", "synchronizers", "clock tree", "top level")]
-    entries += [["sram"], ["wires"], ["VDD"], ["VSS"]]
+    entries += [["sram"], ["wires"], ["VDD"], ["VSS"], ["spares"]]
     for index, (label, swatches) in enumerate(zip(labels, entries)):
         left = 330 * (index // 6)
         top = 44 + 20 * (index % 6)
@@ -199,8 +211,9 @@ def draw_legend(image):
             else:
                 area[:] = unit_colours[swatch]
             if "boxed" in label:
-                area[[0, -1], :] = 0
-                area[:, [0, -1]] = 0
+                edge = unit_colours["spares"] if swatch == "spares" else 0
+                area[[0, -1], :] = edge
+                area[:, [0, -1]] = edge
         write(image, label, left + 40, top + 1, 13)
 
 

@@ -36,6 +36,22 @@ SLEEP = 0
 ACTIVE = 1
 TRAIN = 2
 
+# Read-only registers whose value the design fixes
+ADDRESS_ID = 0x0000
+ADDRESS_REVISION = 0x001C
+VERSION = 1
+METAL_REVISION = 0x0
+METAL_REVISION_BITS = 4
+
+
+def constant_register(address, taps):
+    """Return the value of a read-only constant register, or None for any other address."""
+    if address == ADDRESS_ID:
+        return 0x5448 << 16 | VERSION << 8 | taps
+    if address == ADDRESS_REVISION:
+        return METAL_REVISION & ((1 << METAL_REVISION_BITS) - 1)
+    return None
+
 
 # GF(2^10)
 

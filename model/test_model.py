@@ -4,6 +4,7 @@
 import argparse
 import pathlib
 import random
+import re
 import sys
 
 sys.dont_write_bytecode = True
@@ -310,6 +311,23 @@ def check_line(inject):
     return f"{len(blocks)} blocks with sleep, training and two tap swaps, words recovered"
 
 
+def check_registers(inject):
+    identity = model.constant_register(model.ADDRESS_ID, 20)
+    revision = model.constant_register(model.ADDRESS_REVISION, 20)
+    if inject:
+        revision ^= 1
+    assert identity == 0x5448_0114, f"ID reads {identity:08x}"
+    assert model.constant_register(0x0004, 20) is None, "CTRL is not a constant"
+
+    # Compare the metal revision with the value that the RTL wires
+    source = (pathlib.Path(__file__).resolve().parent.parent / "rtl" / "thp_regs.sv").read_text()
+    found = re.search(r"thp_metal_revision\s*#\(\s*\.WIDTH\((\d+)\),\s*\.VALUE\((\d+)'h([0-9A-Fa-f]+)\)", source)
+    assert found, "no metal revision in rtl/thp_regs.sv"
+    assert int(found.group(1)) == model.METAL_REVISION_BITS, "metal revision width"
+    assert int(found.group(3), 16) == revision, f"REVISION reads {revision:x}, the RTL wires {found.group(3)}"
+    return f"ID {identity:08x}, REVISION {revision:08x} as the RTL wires it"
+
+
 CHECKS = [
     ("field", check_field),
     ("syndromes", check_syndromes),
@@ -320,6 +338,7 @@ CHECKS = [
     ("inverse", check_inverse),
     ("interleaver", check_interleaver),
     ("line", check_line),
+    ("registers", check_registers),
 ]
 
 
