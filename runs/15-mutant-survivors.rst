@@ -9,7 +9,10 @@ under ``tests/mutants`` and leaves one open. You run every check with::
 
 which writes its log to ``$(BUILD_DIR)/mutant_checks.log`` and exits non-zero
 when any run misses its verdict. The runs below were made on db24b9c with
-``BUILD_DIR=/var/cache/pollux_build/h2/build`` and took 15 s together.
+``BUILD_DIR=/var/cache/pollux_build/h2/build`` and took 15 s together. The
+wake proofs of mutant 102 were added on 4937b07 and run with
+``BUILD_DIR=/var/cache/pollux_build/h4/build``, where the whole check took
+94 s.
 
 =======  ====================================================  ===================  ==================================
 Mutant   Change                                                Can change outputs   Answer
@@ -17,7 +20,7 @@ Mutant   Change                                                Can change output
 0        ``bank[0].memory.read_pending`` stuck at 1            no                   proved equivalent
 107      ``write`` stuck at 0 in ``bank[2]``'s load flag        no                   proved equivalent
 106      two-sample agreement of ``lane1_state_crossing`` off  yes                  killed by the skew testbench
-102      no clear of lane 1's units at wake                    not settled          open
+102      no clear of lane 1's units at wake                    not settled          open, three wake steps proved
 =======  ====================================================  ===================  ==================================
 
 Each mutated source is a patch in ``tests/cases`` and is applied by the check
@@ -31,6 +34,9 @@ Mutant   Patch                                     Scope of the patch
 106      ``mutant_106_sync_agreement.patch``       every ``thp_sync`` instance
 102      ``mutant_102_wake_clear.patch``           both lanes
 fault    ``interleaver_read_fault.patch``          every bank, the proof takes bank 0 alone
+fault    ``lane_wake_fault.patch``                 a wake starts 8 symbols before the boundary
+fault    ``mapper_seed_fault.patch``               a block start keeps the mapper's pattern
+fault    ``precoder_drain_fault.patch``            the chain reaches D in every mode
 =======  ========================================  ==========================================
 
 Interleaver load flag (mutants 0 and 107)
@@ -130,20 +136,142 @@ The run on the mutant reports each torn read, for example::
 Wake clear (mutant 102)
 -----------------------
 
-This mutant is open. Without the clear at wake, lane 1's framer, encoder,
-interleaver, mapper and precoder keep the state they had when the gate
-closed. A lane leaves ACTIVE only when the framer, encoder and interleaver
-report idle, so at sleep the encoder's remainder is zero, the fill side is
-empty and the read side has handed out its last pair. The differences that
-remain are the pair pointers (which may both be 1 instead of 0, and the pairs
-are symmetric), stale data registers that are written before they are used,
-and the precoder's transposed chain, which still holds products of the last
-symbols when the gate closes six symbols into the SLEEP block. After a wake
-the lane runs some 35 quiet symbols before the next block starts, and in
-QUIET the chain drains in 17 edges while ``out1_sym`` stays 0.
+Without the clear at wake, the lane's framer, encoder, interleaver, mapper and
+precoder keep the state they had when the gate closed. The tap registers of
+the precoder are reset by the core reset alone, so the wake does not touch
+them in either design. The mutant stays open, but the lane control, the
+mapper and the precoder steps of the argument are now proved, and no input
+sequence was found that changes an output.
 
-This reading suggests that the mutant changes no output, but no formal run
-confirms it, and the sign-off's own proof of it stopped undecided at 8 frames.
-A proof needs the whole lane in context, with invariants that tie the framer's
-slot count to the encoder and interleaver counters and hold the lane idle
-whenever its gate is closed. That proof was not attempted in this run.
+Search for a killing sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane leaves ``ACTIVE`` only when the framer, encoder and interleaver report
+idle in the decision cycle. A word could still enter after that decision only
+if ``accept`` were high while ``in_tready`` was low in the decision cycle,
+which needs a synchronized request that is ``ACTIVE`` for a single core cycle.
+``thp_sync`` holds every new request for at least two cycles, so this cannot
+happen. ``TRAIN`` and ``SLEEP`` blocks never raise ``accept``, pending tap sets
+are not cleared by a wake, a core reset acts on both designs alike, and the
+earliest wake comes at symbol 6 of the ``SLEEP`` block, after the gate has
+closed. No port-level test was written, because none of these cases leads to a
+difference.
+
+Proofs
+~~~~~~
+
+Each proof instantiates the unit twice. The ``cleared`` copy is reset at the
+wake, as the design does, and the ``kept`` copy is not, as in the mutant. Both
+copies share every input. The runs are part of ``make mutant-checks``.
+
+=========================  ==========================  =====================  =======================================
+Proof                      Unit                        Kind                   Claim
+=========================  ==========================  =====================  =======================================
+``lane_ctrl_wake.sby``     ``thp_lane_ctrl``           k-induction, depth 4   wake and close timing (single copy)
+``mapper_wake.sby``        ``thp_mapper``              bounded, 44 edges      copies equal through the next block
+``precoder_quiet.sby``     ``thp_precoder``            bounded, 5 edges       three quiet edges settle the loop
+``precoder_wake.sby``      ``thp_precoder``            bounded, 19 edges      copies equal once the chain has drained
+=========================  ==========================  =====================  =======================================
+
+The bounded proofs start from a free state, so they cover every state that
+meets their start conditions, and each of them ends when the two copies are
+equal in every register. From then on both copies run the same logic on the
+same inputs until the next wake. Note that ``sby`` checks a clocked assertion
+one step late, so the depth is two more than the last edge that is checked.
+
+The lane control proof has no assumptions. Every input of ``thp_lane_ctrl``
+is free and the run starts from zeros. It shows these properties:
+
+* In the wake cycle and the 33 cycles after it, the gate is open and
+  ``block_start`` is low.
+* At a wake the lane is in ``SLEEP``, and the last block start loaded
+  ``SLEEP`` without data.
+* The gate closes only six or more gated cycles after a block start that
+  loaded ``SLEEP`` without data, so the mapper and precoder see at least seven
+  quiet edges before it closes.
+* ``block_data`` is high only with ``block_mode`` ``ACTIVE``.
+
+The other proofs take these assumptions:
+
+==========================================================  ==========================================================
+Assumption                                                  Discharged by
+==========================================================  ==========================================================
+both copies hold the same state before the wake             the designs are the same until the first wake, each proof
+                                                            ends with equal copies, and the next wake comes at least
+                                                            a block later (lane control proof)
+mapper: a ``SLEEP`` block start, six quiet edges, the       lane control proof, with more quiet edges covered because
+wake, 33 edges without a block start, a block start         they only step the mapper's pattern, an invertible LFSR
+                                                            whose start value is free
+mapper: data only in ``ACTIVE`` blocks                      lane control proof
+precoder: three quiet edges before the wake                 lane control proof and the mapper proof, which shows
+                                                            ``map_mode`` at ``SLEEP`` from that block start on
+precoder: quiet loop state at the wake                      ``precoder_quiet.sby``
+precoder: ``map_mode`` quiet for 18 edges from the wake     lane control proof and the mapper proof (34 quiet edges)
+mapper: the same ``pair`` input in both designs             not discharged, needs the interleaver step
+the same lane control outputs in both designs               not discharged, needs the busy flags and ``data_ready``
+(block inputs of the mapper, ``tap_take``)                  of the framer, encoder and interleaver
+==========================================================  ==========================================================
+
+The core reset is a free input of the mapper and precoder proofs, so a reset
+during the drain is covered.
+
+Results of the runs::
+
+    wake, lane control keeps the lane quiet
+      summary: engine_0 (smtbmc yices) returned pass for basecase
+      summary: engine_0 (smtbmc yices) returned pass for induction
+      summary: successful proof by k-induction.
+      DONE (PASS, rc=0)                                      1 s
+    wake, mapper matches its cleared copy
+      summary: engine_0 (smtbmc yices) returned pass
+      DONE (PASS, rc=0)                                      1 s
+    wake, precoder settles in three quiet edges
+      summary: engine_0 (smtbmc yices) returned pass
+      DONE (PASS, rc=0)                                      5 s
+    wake, precoder drains to its cleared copy
+      summary: engine_0 (smtbmc yices) returned pass
+      DONE (PASS, rc=0)                                      44 s
+
+Each proof fails on a fault patch applied to a copy of ``rtl/``::
+
+    lane_wake_fault.patch on lane_ctrl_wake.sby
+      summary: engine_0 (smtbmc yices) returned FAIL for basecase
+      summary:   failed assertion lane_ctrl_wake._witness_.check_223 at lane_ctrl_wake.sv:113.9-113.100 step 3
+      DONE (FAIL, rc=2)                                      1 s
+    mapper_seed_fault.patch on mapper_wake.sby
+      summary: engine_0 (smtbmc yices) returned FAIL
+      summary:   failed assertion mapper_wake._witness_.check_196 at mapper_wake.sv:82.7-82.48 step 43
+      DONE (FAIL, rc=2)                                      1 s
+    precoder_drain_fault.patch on precoder_quiet.sby
+      summary: engine_0 (smtbmc yices) returned FAIL
+      summary:   failed assertion precoder_quiet._witness_.check_2947 at precoder_quiet.sv:41.7-41.110 step 4
+      DONE (FAIL, rc=2)                                      6 s
+    precoder_drain_fault.patch on precoder_wake.sby
+      summary: engine_0 (smtbmc yices) returned FAIL
+      summary:   failed assertion precoder_wake._witness_.check_6597 at precoder_wake.sv:104.7-104.94 step 2
+      DONE (FAIL, rc=2)                                      12 s
+
+The lane control fault fails a supporting property of the induction, the
+count after the wake, at step 3 of the base case, before the gate property
+itself is reached. The drain fault fails the kept copy's zero ``D`` register
+on the first edge after the wake, before any output differs.
+
+What remains open
+~~~~~~~~~~~~~~~~~
+
+The framer, encoder and interleaver are not covered. Two steps are missing
+for them:
+
+* A proof that they are idle when the gate closes. This ties the
+  interleaver's read side (``current_pairs``, ``fetch_group``, ``next_valid``)
+  and the mapper's phase to the lane control count over a whole block of
+  5,440 symbols, and it must hold for the mutant as well, whose lane is never
+  cleared.
+* A proof that an idle unit matches its cleared copy. For the interleaver
+  the pair pointers of the mutant can be 1, so the two designs write and read
+  different banks, and the proof must show that every read returns a word
+  written since the wake.
+
+Until these close, the ``pair`` input of the mapper and the busy and
+``data_ready`` inputs of the lane control are not shown to be equal in both
+designs, so the proved steps do not reach the block outputs.

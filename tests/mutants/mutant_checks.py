@@ -24,6 +24,16 @@ PROOFS = [
     ("mutant 107, bank 2 loads on a write", "mutant_107_read_write.patch", 2, "pass"),
     ("fault, bank 0 never loads", "interleaver_read_fault.patch", 0, "fail"),
 ]
+WAKE_PROOFS = [
+    ("wake, lane control keeps the lane quiet", "lane_ctrl_wake", "thp_lane_ctrl.sv", None, "pass"),
+    ("wake, mapper matches its cleared copy", "mapper_wake", "thp_mapper.sv", None, "pass"),
+    ("wake, precoder settles in three quiet edges", "precoder_quiet", "thp_precoder.sv", None, "pass"),
+    ("wake, precoder drains to its cleared copy", "precoder_wake", "thp_precoder.sv", None, "pass"),
+    ("fault, wake eight symbols before the boundary", "lane_ctrl_wake", "thp_lane_ctrl.sv", "lane_wake_fault.patch", "fail"),
+    ("fault, mapper keeps its pattern at a block start", "mapper_wake", "thp_mapper.sv", "mapper_seed_fault.patch", "fail"),
+    ("fault, precoder chain reaches D while quiet, settling", "precoder_quiet", "thp_precoder.sv", "precoder_drain_fault.patch", "fail"),
+    ("fault, precoder chain reaches D while quiet, draining", "precoder_wake", "thp_precoder.sv", "precoder_drain_fault.patch", "fail"),
+]
 SKEW_RUNS = [
     ("design as it is", None, "pass"),
     ("mutant 106, no two-sample agreement", "mutant_106_sync_agreement.patch", "fail"),
@@ -120,6 +130,37 @@ def run_proof(name, patch, bank, expected, work):
     return refuted
 
 
+def run_wake_proof(name, stem, source, patch, expected, work):
+    work.mkdir(parents=True, exist_ok=True)
+    rtl = patched_copy(patch, work)
+
+    # Stage the unit and its miter
+    staging = work / "sources"
+    if staging.exists():
+        shutil.rmtree(staging)
+    staging.mkdir()
+    shutil.copy(rtl / source, staging)
+    shutil.copy(HERE / f"{stem}.sv", staging)
+    shutil.copy(HERE / f"{stem}.sby", staging)
+
+    started = time.monotonic()
+    log_path = work / "sby.log"
+    status = run_logged(["sby", "-f", f"{stem}.sby"], log_path, PROOF_TIMEOUT_S, staging)
+    text = log_path.read_text(errors="replace")
+    for line in text.splitlines():
+        if "summary:" in line and ("returned" in line or "failed assertion" in line or "successful" in line) or "DONE" in line:
+            print("  " + line.split("] ", 1)[-1], flush=True)
+    bounded = "mode bmc" in (staging / f"{stem}.sby").read_text()
+    closed = "returned pass" in text if bounded else "successful proof by k-induction" in text
+    proved = status == 0 and "DONE (PASS" in text and closed
+    refuted = "failed assertion" in text and "DONE (PASS" not in text
+    say(f"{name}: {'proved' if proved else 'not proved, with a counterexample' if refuted else 'undecided'} "
+        f"in {time.monotonic() - started:.0f} s, log in {log_path}")
+    if expected == "pass":
+        return proved
+    return refuted
+
+
 def run_skew(name, patch, expected, work):
     work.mkdir(parents=True, exist_ok=True)
     rtl = patched_copy(patch, work)
@@ -169,6 +210,12 @@ def main():
             if not run_proof(name, patch, bank, expected, work / f"proof_{index}"):
                 failed.append(name)
 
+        # Prove the wake steps of mutant 102
+        for index, (name, stem, source, patch, expected) in enumerate(WAKE_PROOFS):
+            say(f"proof: {name}, must {'close' if expected == 'pass' else 'fail'}")
+            if not run_wake_proof(name, stem, source, patch, expected, work / f"wake_{index}"):
+                failed.append(name)
+
         # Read the lane state through the register block under skew
         for index, (name, patch, expected) in enumerate(SKEW_RUNS):
             say(f"skew testbench: {name}, must {expected}")
@@ -187,7 +234,7 @@ def main():
         say(f"failed: {'; '.join(failed)}, in {time.monotonic() - started:.0f} s")
         say("FAIL")
         return 1
-    say(f"{len(PROOFS)} proofs and {len(SKEW_RUNS)} testbench runs as required, in {time.monotonic() - started:.0f} s")
+    say(f"{len(PROOFS) + len(WAKE_PROOFS)} proofs and {len(SKEW_RUNS)} testbench runs as required, in {time.monotonic() - started:.0f} s")
     say("PASS")
     return 0
 
