@@ -249,19 +249,22 @@ Event                             Outcome
 ``core_rst_n`` low, minimum       8 ``core_clk`` cycles, with ``core_clk`` running
 ``reg_rst_n`` low, minimum        4 ``reg_clk`` cycles, with ``reg_clk`` running
 core reset asserts                ``inN_tready`` and ``tap_ready`` fall at the edge at which the
-                                  synchronized reset asserts. Both lanes stop within one cycle:
-                                  ``outN_en`` and ``outN_sym`` go to 0, every frame, block,
-                                  pending tap set and tap is lost, taps are zero, counters are
-                                  0. A transfer at the asserting edge itself is accepted and
-                                  then lost with the rest.
+                                  synchronized reset asserts. Both lanes stop at the next edge,
+                                  from which ``outN_en`` and ``outN_sym`` are 0. Every frame,
+                                  block, pending tap set and tap is lost, taps are zero and
+                                  counters are 0. A transfer at the asserting edge itself is
+                                  accepted and then lost with the rest.
 core reset alone                  The register domain keeps ``CTRL`` and ``SCRATCH``. ``STATUS``
                                   reads ``SLEEP`` and the counters read 0 while the core is in
                                   reset. After the release each lane follows ``CTRL`` as if it
                                   had just been written: a lane whose request is ``ACTIVE`` or
                                   ``TRAIN`` wakes.
-register reset asserts            ``reg_ack`` falls at the edge at which the synchronized reset
-                                  asserts. An access in progress is abandoned. ``CTRL`` and
-                                  ``SCRATCH`` return to 0.
+register reset asserts            ``reg_ack`` falls at the edge ``Ra`` at which the synchronized
+                                  reset asserts, and an access in progress is abandoned. A
+                                  write whose request was first sampled at ``Ra - 1`` is still made at
+                                  ``Ra``, without ``reg_ack``. ``CTRL`` and ``SCRATCH`` return
+                                  to 0 at edge ``Ra + 1``, the fourth edge that samples
+                                  ``reg_rst_n`` low.
 register reset alone              The lanes see the request ``SLEEP``, leave ``ACTIVE`` as
                                   described in :doc:`plan` and sleep. Tap sets, pending sets and
                                   counters in the core are kept.

@@ -241,7 +241,7 @@ Sleep and wake
 
 At a boundary into ``SLEEP`` the precoder outputs zero with ``outN_en`` low.
 Lane control closes the lane's clock gate once the quiet symbol has reached
-the output register, within 16 cycles after the boundary. While the lane
+the output register, 7 cycles after the boundary. While the lane
 sleeps, only its lane control keeps running.
 
 When the request leaves ``SLEEP``, lane control opens the gate, clears the

@@ -56,14 +56,17 @@ module pollux_thp_tb;
 
   // Tap events and a core reset reach the counters one edge after the port event
   localparam int COUNT_LAG = 1;
+  localparam int RESET_QUIET = 1;      // symbol outputs 0 from Ea + 1
 
-  // Crossings restart after a register reset
+  // Register reset figures in reg_clk cycles
   localparam int READ_ZERO = 4;        // reads 0 up to Rr + 4
+  localparam int CTRL_CLEAR = 1;       // CTRL is 0 from Ra + 1
 
   // Port figures in core cycles
   localparam int READY_FALL = 6;       // tready low by R + 6
   localparam int READY_RISE = 2;       // tready up at Eo - 2
   localparam int WAKE_LEAD = 42;       // first symbol at S + 42
+  localparam int GATE_CLOSE = 4;       // gate shut at Es + 4
   localparam int FILL_LATENCY = 2181;  // last word to decision edge
 
   // Run settings
@@ -852,11 +855,14 @@ module pollux_thp_tb;
   endfunction
 
   // Earliest first symbol after the lane went quiet or left core reset
-  // A wake waits for the gate to close after the quiet edge, and a core reset release acts as a new request.
+  // Lane control starts a wake at S + 4, and only once the gate has closed, so the quiet edge puts S at
+  // Es + GATE_CLOSE - 3 at the earliest. A core reset release acts as a new request one edge later.
   function automatic real wake_floor(int lane);
-    real quiet;
-    quiet = (core_release_time > asleep_time[lane]) ? core_release_time : asleep_time[lane];
-    return quiet + (WAKE_LEAD + 1) * core_period;
+    real quiet_floor;
+    real reset_floor;
+    quiet_floor = asleep_time[lane] + (GATE_CLOSE - 3 + WAKE_LEAD) * core_period;
+    reset_floor = core_release_time + (1 + WAKE_LEAD) * core_period;
+    return (reset_floor > quiet_floor) ? reset_floor : quiet_floor;
   endfunction
 
   // The line came up after a sleep
@@ -1028,7 +1034,7 @@ module pollux_thp_tb;
     // Hold the checker while a core reset passes through
     if (core_sync != 3'b111) begin
       if (line_running[lane]) abort_block(lane);
-      if (!core_sync[2] && cycle > core_assert_edge && (enable !== 1'b0 || out_sym[lane] !== 10'd0)) begin
+      if (!core_sync[2] && cycle >= core_assert_edge + RESET_QUIET && (enable !== 1'b0 || out_sym[lane] !== 10'd0)) begin
         fail($sformatf("%s outputs en %b sym %0d in core reset", lane_name(lane), enable, y));
       end
       return;
@@ -1229,8 +1235,8 @@ module pollux_thp_tb;
     // Clear CTRL and SCRATCH with the register reset
     if (reg_sync_before[2] && !reg_sync[2]) begin
       reg_assert_edge = reg_cycle;
-      if (ctrl_value[1:0] != 0) request_change(0, 0, at, at + reg_period);
-      if (ctrl_value[5:4] != 0) request_change(1, 0, at, at + reg_period);
+      if (ctrl_value[1:0] != 0) request_change(0, 0, at + CTRL_CLEAR * reg_period, at + CTRL_CLEAR * reg_period);
+      if (ctrl_value[5:4] != 0) request_change(1, 0, at + CTRL_CLEAR * reg_period, at + CTRL_CLEAR * reg_period);
       ctrl_value = 0;
       scratch_value = 0;
     end
@@ -1792,6 +1798,24 @@ module pollux_thp_tb;
     $display("FIGURE sleep_to_ns %0.1f", $realtime);
     reg_read(ADDRESS_STATUS, value);
     read_counters();
+
+    note("lane 0 is asked to wake after its decision into SLEEP, before the gate closes");
+    write_ctrl(ACTIVE, SLEEP);
+    wait_running(0, 200);
+    wait_blocks(0, 1);
+    begin
+      longint decision;
+      decision = next_start(0) - 35;
+      if (decision < cycle + 200) decision += BLOCK_SYMBOLS;
+      request_at(0, SLEEP, decision, -40);
+      request_at(0, ACTIVE, decision, 12);
+    end
+    wait_asleep(0, 2 * BLOCK_SYMBOLS);
+    wait_running(0, 200);
+    note($sformatf("lane 0 sent its first symbol at edge %0d, %0.0f cycles after it went quiet", block_start[0],
+                   (edge_at(block_start[0]) - asleep_time[0]) / core_period));
+    drain_lanes(3);
+    read_counters();
   endtask
 
   // Random traffic with tap swaps at chosen edges
@@ -2306,6 +2330,46 @@ module pollux_thp_tb;
     read_counters();
   endtask
 
+  // Place the clear of CTRL by a register reset in a window of core cycles around a decision edge
+  // The clear lands on a reg_clk edge, so the test looks ahead over both lanes for a decision edge whose
+  // reg_clk phase puts that edge in the window, and drops the pin three reg_clk cycles before it.
+  task automatic reset_at_decision(input real window_from, input real window_to);
+    longint decision;
+    real decision_time;
+    real clear_time;
+    real best_time;
+    real best_offset;
+    int best_lane;
+    best_time = 1.0e30;
+    best_lane = -1;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int block = 0; block < 12; block++) begin
+        decision = next_start(lane) + block * BLOCK_SYMBOLS - DECISION_LEAD;
+        decision_time = edge_at(cycle) + real'(decision - cycle) * core_period;
+        clear_time = reg_phase + $floor((decision_time + window_to * core_period - reg_phase) / reg_period) * reg_period;
+        if (clear_time >= decision_time + window_from * core_period && clear_time < best_time &&
+            clear_time > $realtime + 5.0 * reg_period) begin
+          best_time = clear_time;
+          best_offset = (clear_time - decision_time) / core_period;
+          best_lane = lane;
+        end
+      end
+    end
+    if (best_lane < 0) begin
+      fail("bench: no decision edge in reach fits the reset window");
+      return;
+    end
+
+    // Drop the pin 3.3 cycles ahead, so that its fourth low sample is taken at best_time
+    reg_hold = 1;
+    #(best_time - 3.3 * reg_period - $realtime);
+    reg_rst_n = 0;
+    #(reg_period * 4);
+    reg_rst_n = 1;
+    reg_hold = 0;
+    note($sformatf("register reset cleared CTRL %0.1f cycles from a decision edge of %s", best_offset, lane_name(best_lane)));
+  endtask
+
   // Register reset alone, in every phase of a handshake
   task automatic test_reset_reg();
     source_random(0, 80, 1000, 4000);
@@ -2356,6 +2420,21 @@ module pollux_thp_tb;
       write_ctrl(ACTIVE, ACTIVE);
       wait_cycles(400);
     end
+
+    note("register reset clears CTRL just in time for a decision edge of a training lane, and just too late");
+    source_stop(0);
+    source_stop(1);
+    for (int round = 0; round < 2; round++) begin
+      write_ctrl(TRAIN, TRAIN);
+      wait_kind(0, KIND_TRAIN, 6);
+      wait_kind(1, KIND_TRAIN, 6);
+      if (round == 0) reset_at_decision(-11.5, -5.5);
+      else reset_at_decision(-3.5, 2.5);
+      wait_cycles(BLOCK_SYMBOLS + 200);
+    end
+    write_ctrl(ACTIVE, ACTIVE);
+    source_random(0, 80, 1000, 4000);
+    source_random(1, 80, 300, 2000);
 
     note("register reset alone puts the lanes to sleep and keeps the counters");
     pulse_reg_reset(5);
