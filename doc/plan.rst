@@ -246,8 +246,9 @@ sleeps, only its lane control keeps running.
 
 When the request leaves ``SLEEP``, lane control opens the gate, clears the
 lane's framer, encoder, interleaver pointers and flags, mapper and precoder
-history, and starts the block counter so that the first boundary comes
-``L`` plus at most 16 cycles later. Until that boundary the lane is still in
+history, and starts the block counter so that the first boundary comes 35
+cycles later (``L`` plus 3), with the first symbol at the output 38 cycles
+after the wake (:doc:`interface`, Crossings). Until that boundary the lane is still in
 ``SLEEP`` and its outputs stay quiet. The first block after a wake uses pair 0
 for its data. In practice it is idle, since ``tready`` rises only with the
 first ``ACTIVE`` block.
