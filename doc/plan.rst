@@ -550,11 +550,13 @@ an island, a cell of the register block within 12 um, and a cell in a bank
 channel within 50 um. Each centre island lies within 10 um of the centre it
 serves.
 
-Each island's two flip-flops are clocked from the branches of the logic
-around it. A grid island has one on the free ``core_clk`` branch and one on
-the gated branch of the lane whose half it lies in. The register islands have
-two on ``reg_clk``, the tap receiver and lane control islands two on the free
-branch, and each output island two on its lane's gated branch. They are
+Each island's two flip-flops are clocked from the branch of the logic around
+it. A grid island has both on the gated branch of the lane whose half it lies
+in. The register islands have two on ``reg_clk``, the tap receiver and lane
+control islands two on the free ``core_clk`` branch, and each output island
+two on its lane's gated branch. The free branch's spare flip-flops stay
+beside the free branch's own registers, because one in a corner island makes
+a clock leaf that spans half the core. They are
 connected before the clock tree is built, so the tree balances them like any
 other sink. Their data, scan enable and scan input are tied low. They stay
 out of the scan chains, so that their outputs stay unloaded and the eight

@@ -31,7 +31,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 
 # Hang each SRAM on the nearest leaf of its own clock
 # A leaf is a net below the SRAM's old clock net that drives flops. The
-# builder's dummy loads drive nothing and are passed over.
+# builder's dummy loads drive nothing and are passed over. A leaf is as near
+# as its nearest flop or its buffer, since the pin then adds the least wire
+# to it. Measured from the buffer alone, a leaf 17 um off was taken and its
+# flops' clock slew rose past 60 ps at TT.
 foreach {pin root} $sram_clocks {
   set pin_box [$pin getBBox]
   set best ""
@@ -40,6 +43,7 @@ foreach {pin root} $sram_clocks {
   while {[llength $pending]} {
     set pending [lassign $pending net]
     set drives_flops 0
+    set points [list [[$net getFirstOutput] getBBox]]
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
@@ -52,13 +56,19 @@ foreach {pin root} $sram_clocks {
         }
       } elseif {[[$load getMTerm] getName] eq "CLK"} {
         set drives_flops 1
+        lappend points [$load getBBox]
       }
     }
     if {!$drives_flops} {
       continue
     }
-    set driver_box [[$net getFirstOutput] getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
+    set distance ""
+    foreach box $points {
+      set gap [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if {$distance eq "" || $gap < $distance} {
+        set distance $gap
+      }
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -68,7 +78,7 @@ foreach {pin root} $sram_clocks {
     error "no register leaf below [$root getName] for [[$pin getInst] getName]"
   }
   $pin connect $best
-  puts [format "sram clock: %s on %s, %.1f um from its buffer" [[$pin getInst] getName] [$best getName] \
+  puts [format "sram clock: %s on %s, %.1f um from its nearest flop or buffer" [[$pin getInst] getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
 

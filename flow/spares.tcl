@@ -281,7 +281,9 @@ proc output_registers_centre {lane} {
 # island at the nearest free place within the search radius, or none where
 # the pair holds no other logic that far around. The register block gets two islands
 # in its fence, the tap receiver and each lane control one at their centres,
-# and each lane one beside its output registers.
+# and each lane one beside its output registers. A grid island's flops are
+# on the gated branch of its lane's half, whose registers surround it. A
+# free-branch flop in the corners made a leaf that spanned the core.
 set islands {}
 set grid_columns 6
 set grid_rows 4
@@ -291,7 +293,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $grid_columns}]
     set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $grid_rows}]
     set lane [expr {$y > $core_mid_y ? 0 : 1}]
-    lappend islands [list spare_grid_${column}_$row $x $y outside_fence [list core lane$lane]]
+    lappend islands [list spare_grid_${column}_$row $x $y outside_fence [list lane$lane lane$lane]]
   }
 }
 set fence_y [expr {([$fence yMin] + [$fence yMax]) / 2.0}]

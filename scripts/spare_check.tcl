@@ -29,7 +29,8 @@ foreach row {0 1 2 3} {
 set islands_planned [dict create]
 foreach name $grid_islands {
   regexp {_(\d)$} $name -> row
-  dict set islands_planned $name [list core [expr {$row >= 2 ? "lane0" : "lane1"}]]
+  set lane [expr {$row >= 2 ? "lane0" : "lane1"}]
+  dict set islands_planned $name [list $lane $lane]
 }
 dict set islands_planned spare_registers_west {register register}
 dict set islands_planned spare_registers_east {register register}
