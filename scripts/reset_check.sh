@@ -6,7 +6,9 @@ rtl_dir=${RTL_DIR:-rtl}
 out_dir=${OUT_DIR:-build/pollux_thp/reset_check}
 bench=${RESET_BENCH:-tests/reset/pollux_thp_reset_tb.sv}
 sram_model=tests/models/fakeram_256x64.sv
-kit_models=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_dir=$FLOW_HOME/platforms/asap7/verilog/stdcell
+kit_models=$kit_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v
+simple_models=$kit_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 fail() {
   echo "reset_check: $*"
@@ -15,13 +17,14 @@ fail() {
 }
 
 mkdir -p "$out_dir"
-for file in "$bench" "$sram_model" "$kit_models"; do
+for file in "$bench" "$sram_model" "$kit_models" "$simple_models"; do
   [[ -f $file ]] || fail "missing $file"
 done
 rtl_files=$(ls "$rtl_dir"/*.sv 2>/dev/null) || fail "no RTL in $rtl_dir"
 
 # Take the kit cells that the RTL instantiates from the kit's models
-# The kit ships the RVT models only. The threshold changes no function, so
+# The clock gate's model is in the sequential file and the tie cells' in the
+# simple one. The kit ships the RVT models only. The threshold changes no function, so
 # each model is renamed to the flavor that the RTL uses.
 cells=$(grep -ohE '\b[A-Za-z0-9]+_ASAP7_75t_(L|R|SL)\b' $rtl_files | sort -u)
 [[ -n $cells ]] || fail "no kit cell found in the RTL, expected the lane clock gate"
@@ -32,7 +35,7 @@ for cell in $cells; do
   kit_name=${cell%_ASAP7_75t_*}_ASAP7_75t_R
   echo "reset_check: model of $cell from the kit's $kit_name"
   awk -v name="$kit_name" '$1 == "module" && $2 == name {keep = 1} keep {print} keep && /^endmodule/ {exit}' \
-    "$kit_models" | sed "s/\\b$kit_name\\b/$cell/" > "$out_dir/cell.v"
+    "$kit_models" "$simple_models" | sed "s/\\b$kit_name\\b/$cell/" > "$out_dir/cell.v"
   [[ -s $out_dir/cell.v ]] || fail "the kit has no model of $kit_name"
   cat "$out_dir/cell.v" >> "$cell_models"
 done
