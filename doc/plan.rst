@@ -556,9 +556,11 @@ in. The register islands have two on ``reg_clk``, the tap receiver and lane
 control islands two on the free ``core_clk`` branch, and each output island
 two on its lane's gated branch. The free branch's spare flip-flops stay
 beside the free branch's own registers, because one in a corner island makes
-a clock leaf that spans half the core. They are
-connected before the clock tree is built, so the tree balances them like any
-other sink. Their data, scan enable and scan input are tied low. They stay
+a clock leaf that spans half the core. The clock
+tree is built without them, as without the SRAMs, and each is then hung on
+the nearest leaf of its own branch, so that it arrives with the registers of
+that leaf. Left to the tree builder, a spare far from the other sinks of its
+branch made a leaf that spanned half the core. Their data, scan enable and scan input are tied low. They stay
 out of the scan chains, so that their outputs stay unloaded and the eight
 chains keep their lengths, within 10% of each other. A fix that uses one
 can join it to a chain in the same metal change, because it is a scan

@@ -25,17 +25,28 @@ foreach entry [sram_instances] {
   $pin disconnect
 }
 
+# Take the spare flops off the tree too
+# Left on it, a spare in an island far from the other sinks of its branch
+# made the builder draw a leaf across half the core, whose pins reached 73 ps
+# of slew at TT. Each is hung on a leaf of its own branch once it is built.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    set pin [$inst findITerm CLK]
+    lappend spare_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# Hang each SRAM on the nearest leaf of its own clock
-# A leaf is a net below the SRAM's old clock net that drives flops. The
-# builder's dummy loads drive nothing and are passed over. A leaf is as near
-# as its nearest flop or its buffer, since the pin then adds the least wire
-# to it. Measured from the buffer alone, a leaf 17 um off was taken and its
-# flops' clock slew rose past 60 ps at TT.
-foreach {pin root} $sram_clocks {
+# Find the leaf of a clock nearest a pin
+# A leaf is a net below the pin's old clock net, through buffers, that drives
+# flops. The builder's dummy loads drive nothing and are passed over, and a
+# clock gate below the net starts another branch.
+proc nearest_leaf {pin root} {
   set pin_box [$pin getBBox]
   set best ""
   set best_distance 0
@@ -43,7 +54,6 @@ foreach {pin root} $sram_clocks {
   while {[llength $pending]} {
     set pending [lassign $pending net]
     set drives_flops 0
-    set points [list [[$net getFirstOutput] getBBox]]
     foreach load [$net getITerms] {
       if {[$load isOutputSignal]} {
         continue
@@ -56,19 +66,13 @@ foreach {pin root} $sram_clocks {
         }
       } elseif {[[$load getMTerm] getName] eq "CLK"} {
         set drives_flops 1
-        lappend points [$load getBBox]
       }
     }
     if {!$drives_flops} {
       continue
     }
-    set distance ""
-    foreach box $points {
-      set gap [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-      if {$distance eq "" || $gap < $distance} {
-        set distance $gap
-      }
-    }
+    set driver_box [[$net getFirstOutput] getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -77,9 +81,15 @@ foreach {pin root} $sram_clocks {
   if {$best eq ""} {
     error "no register leaf below [$root getName] for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "sram clock: %s on %s, %.1f um from its nearest flop or buffer" [[$pin getInst] getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  return [list $best $best_distance]
+}
+
+# Hang each SRAM and spare flop on the nearest leaf of its own clock
+foreach {pin root} [concat $sram_clocks $spare_clocks] {
+  lassign [nearest_leaf $pin $root] leaf distance
+  $pin connect $leaf
+  puts [format "leaf clock: %s on %s, %.1f um from its buffer" [[$pin getInst] getName] [$leaf getName] \
+    [expr {double($distance) / $dbu}]]
 }
 
 # Propagate the built tree
