@@ -546,8 +546,9 @@ within 2 um of a precoder loop cell (the fan-in of the loop registers back to
 the registers that start it) as global placement leaves them, so that it
 never lengthens a loop wire. Legalization may later set a loop cell beside an
 island. With this plan every cell outside the bank pairs lies within 24 um of
-an island, a cell of the register block within 12 um, and a cell in a bank
-channel within 50 um. Each centre island lies within 10 um of the centre it
+an island, a cell of the register block in its fence within 12 um, and a
+cell in a bank channel within 50 um. The hold buffers that the repair adds
+to the register block outside its fence count under the first bound. Each centre island lies within 10 um of the centre it
 serves.
 
 Each island's two flip-flops are clocked from the branch of the logic around

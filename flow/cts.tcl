@@ -84,11 +84,43 @@ proc nearest_leaf {pin root} {
   return [list $best $best_distance]
 }
 
-# Hang each SRAM and spare flop on the nearest leaf of its own clock
-foreach {pin root} [concat $sram_clocks $spare_clocks] {
+# Give each SRAM a buffer of its own beside its clock pin
+# The buffer repeats the nearest leaf's buffer from the same feed, so the
+# SRAM is clocked with that leaf's flops. Hung on the leaf itself, a pin 17 um
+# away shared a leaf with the other bank of its pair, and the leaf's flops
+# reached 70 ps of clock slew at TT.
+set sram_buffers 0
+foreach {pin root} $sram_clocks {
+  lassign [nearest_leaf $pin $root] leaf distance
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set macro_box [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set master [$leaf_buffer getMaster]
+  set gap [expr {round(2.0 * $dbu)}]
+  if {[$pin_box xMax] >= [$macro_box xMax]} {
+    set x [expr {[$macro_box xMax] + $gap}]
+  } else {
+    set x [expr {[$macro_box xMin] - $gap - [$master getWidth]}]
+  }
+  incr sram_buffers
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_buffers]
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$sram_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "sram clock: %s on %s, a %s fed like %s, %.1f um from it" [[$pin getInst] getName] \
+    [$buffer getName] [$master getName] [$leaf getName] [expr {double($distance) / $dbu}]]
+}
+
+# Hang each spare flop on the nearest leaf of its own clock
+foreach {pin root} $spare_clocks {
   lassign [nearest_leaf $pin $root] leaf distance
   $pin connect $leaf
-  puts [format "leaf clock: %s on %s, %.1f um from its buffer" [[$pin getInst] getName] [$leaf getName] \
+  puts [format "spare clock: %s on %s, %.1f um from its buffer" [[$pin getInst] getName] [$leaf getName] \
     [expr {double($distance) / $dbu}]]
 }
 

@@ -290,7 +290,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "%s: %-22s %7s %12s %12s" $check_name unit cells "outside um" "in banks um"]
+puts [format "%s: %-22s %7s %12s %12s %10s" $check_name unit cells "outside um" "in banks um" "fence um"]
 foreach unit $units {
   if {![dict exists $unit_cells $unit]} {
     miss "unit $unit has no cells"
@@ -298,6 +298,7 @@ foreach unit $units {
   }
   set worst_outside 0.0
   set worst_inside 0.0
+  set worst_fence 0.0
   foreach inst [dict get $unit_cells $unit] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -310,16 +311,23 @@ foreach unit $units {
       }
     }
     set distance [expr {[island_distance $x $y] / $dbu}]
-    if {$in_banks} {
+    if {[string match registers* $unit] && $x >= [$fence xMin] && $x <= [$fence xMax] &&
+        $y >= [$fence yMin] && $y <= [$fence yMax]} {
+      set worst_fence [expr {max($worst_fence, $distance)}]
+    } elseif {$in_banks} {
       set worst_inside [expr {max($worst_inside, $distance)}]
     } else {
       set worst_outside [expr {max($worst_outside, $distance)}]
     }
   }
-  puts [format "%s: %-22s %7d %12.1f %12.1f" $check_name $unit [llength [dict get $unit_cells $unit]] $worst_outside $worst_inside]
-  set limit [expr {[string match registers* $unit] ? $reach_registers : $reach_outside_banks}]
-  if {$worst_outside > $limit} {
-    miss [format "a cell of %s lies %.1f um from the nearest island, over %.1f um" $unit $worst_outside $limit]
+  puts [format "%s: %-22s %7d %12.1f %12.1f %10.1f" $check_name $unit [llength [dict get $unit_cells $unit]] \
+    $worst_outside $worst_inside $worst_fence]
+  if {$worst_outside > $reach_outside_banks} {
+    miss [format "a cell of %s lies %.1f um from the nearest island, over %.1f um" $unit $worst_outside $reach_outside_banks]
+  }
+  if {$worst_fence > $reach_registers} {
+    miss [format "a cell of %s in its fence lies %.1f um from the nearest island, over %.1f um" $unit \
+      $worst_fence $reach_registers]
   }
   if {$worst_inside > $reach_in_banks} {
     miss [format "a bank channel cell of %s lies %.1f um from the nearest island, over %.1f um" $unit $worst_inside $reach_in_banks]
