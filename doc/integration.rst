@@ -251,6 +251,18 @@ top-level signal routed there couples onto the block's M7 wires outside the
 block's timing. Keep top-level signals off M8 and M9 over the block unless
 you time that coupling.
 
+Metal fixes
+-----------
+
+The block carries 27 spare-cell islands and a metal revision field
+(:doc:`plan`, Spare cells, and :doc:`interface`, Registers). A fix made in
+metal changes the signal wires on M2 to M5 and the vias V1 to V4, with the
+router's M1 access patches at the spare pins. The cells, the abstract's pins
+and the M8/M9 mesh stay as released, so the LEF and your supply mesh over the
+block do not change. The netlist, SPEF, GDS and timing models do change, and
+``make views`` writes them again from the fixed database. ``REVISION`` then
+reads the stepping's value.
+
 Power
 -----
 

@@ -4,31 +4,49 @@ set -uo pipefail
 
 database=${DATABASE:?}
 work=${WORK:?}
+jobs=${FAULT_JOBS:-6}
+faults="removed resized threshold rail loaded revision"
 mkdir -p "$work"
 failed=""
 
-# Plant each fault in a copy and expect the check to fail
-for fault in removed resized threshold rail loaded revision; do
+# Plant each fault in a copy
+planted=""
+for fault in $faults; do
   echo "spare_faults: planting '$fault' in a copy of $database"
-  if ! DATABASE=$database FAULT=$fault OUTPUT=$work/$fault.odb \
-      openroad -no_init -no_splash -exit tests/cases/spare_faults.tcl > "$work/$fault.plant.log" 2>&1 ||
-      ! grep -q "^spare_faults: $fault written" "$work/$fault.plant.log"; then
+  if DATABASE=$database FAULT=$fault OUTPUT=$work/$fault.odb \
+      openroad -no_init -no_splash -exit tests/cases/spare_faults.tcl > "$work/$fault.plant.log" 2>&1 &&
+      grep -q "^spare_faults: $fault written" "$work/$fault.plant.log"; then
+    planted="$planted $fault"
+  else
     echo "spare_faults: could not plant '$fault', see $work/$fault.plant.log"
     failed="$failed $fault"
-    continue
   fi
+done
 
-  # Judge it against the clean reference, then against itself
-  # The second pass shows that the rules alone catch it, as when a fault
-  # was already in the placed database.
+# Judge each against the clean reference and against itself, side by side
+# The second pass shows that the rules alone catch it, as when a fault
+# was already in the placed database.
+running=0
+for fault in $planted; do
   for reference in clean self; do
     reference_db=$database
     [ "$reference" = self ] && reference_db=$work/$fault.odb
+    DATABASE=$work/$fault.odb REFERENCE=$reference_db OWN_DIR=$work LOG_NAME=spare_check_${fault}_$reference \
+      NUM_CORES=1 scripts/run_openroad.sh spare_check scripts/spare_check.tcl > /dev/null &
+    running=$((running + 1))
+    if (( running >= jobs )); then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+done
+wait
+
+# Expect every run to fail on its fault
+for fault in $planted; do
+  for reference in clean self; do
     log=$work/spare_check_${fault}_$reference.log
-    DATABASE=$work/$fault.odb REFERENCE=$reference_db OWN_DIR=$work LOG_NAME=$(basename "$log" .log) \
-      scripts/run_openroad.sh spare_check scripts/spare_check.tcl > /dev/null
-    status=$?
-    if (( status == 1 )) && grep -q "^spare_check: miss:" "$log"; then
+    if grep -q "^spare_check: FAIL" "$log" && grep -q "^spare_check: miss:" "$log"; then
       echo "spare_faults: '$fault' caught against the $reference reference: $(grep -m 1 '^spare_check: miss:' "$log" | cut -d' ' -f3-)"
     else
       echo "spare_faults: '$fault' not caught against the $reference reference, see $log"
