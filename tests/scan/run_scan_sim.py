@@ -139,6 +139,13 @@ def main():
     log(f"netlist {args.netlist}")
     counts, connected = cell_counts(args.netlist)
     flops = sum(count for cell, count in counts.items() if cell.startswith("SDFH"))
+
+    # Leave out the spare flops, which stay out of the chains
+    spare_pattern = re.compile(r"^\s*SDFH\w*\s+spare_\w+_flop_\d+\s*\(")
+    with open(args.netlist) as handle:
+        spares = sum(1 for line in handle if spare_pattern.match(line))
+    flops -= spares
+    log(f"{spares} spare scan flops left out of the chains")
     lockups = sum(count for cell, count in counts.items() if cell.startswith("DLL"))
     log(f"{sum(counts.values())} cells, {flops} scan flops, {lockups} latches")
 
