@@ -174,16 +174,16 @@ middle     27 ps       2.6
 upper      65 ps       3.7
 =========  ==========  ===========
 
-The least margins on the final database of run 11 were these (ps); run 13,
-the release run, gave the same:
+The least margins on the final database of run 14, the release run of
+release 1.1, were these (ps):
 
 =====  ======  =====  =====  =============  ===============
 Mode   Corner  Setup  Hold   Latest change  Earliest change
 =====  ======  =====  =====  =============  ===============
 func   slow    +1.52  +1.53  +1.50          +1.51
-func   fast    +1.52  +1.52  +1.49          +1.49
+func   fast    +1.52  +1.52  +1.48          +1.50
 shift  slow    +1.52  +1.53  +1.50          +1.51
-shift  fast    +1.52  +1.52  +1.49          +1.49
+shift  fast    +1.52  +1.52  +1.48          +1.50
 =====  ======  =====  =====  =============  ===============
 
 The least margins are the 1.5 ps guard. The largest are the setup checks of
@@ -266,36 +266,36 @@ reads the stepping's value.
 Power
 -----
 
-The figures below are from run 11's final layout, which run 13, the release
-run, repeated figure for figure (``make power-figures`` on its build gave
-the same values). They are taken with extracted wires, on
-the activity that the testbench gives the final netlist: the workload run's
-steady window for full load and the sleep run's window with both lanes in
-link sleep. The SS figures at full load are the sign-off's power check; the
-rest come from ``make power-figures``, which reads the idle-power check's
-activity and SPEF. The SRAM model is abstract and typical only, so every
-SRAM figure is an estimate. At full load each SRAM also carries the
-specification's 1.2 mW allowance, and in sleep, with its clock stopped, only
-the model's leakage.
+The figures below are from run 14's final layout, the release 1.1 candidate
+with its spare islands (``make power-figures`` on its build). They are taken
+with extracted wires, on the activity that the testbench gives the final
+netlist: the workload run's steady window for full load and the sleep run's
+window with both lanes in link sleep. The SS figures at full load are the
+sign-off's power check; the rest come from ``make power-figures``, which
+reads the idle-power check's activity and SPEF. The SRAM model is abstract
+and typical only, so every SRAM figure is an estimate. At full load each
+SRAM also carries the specification's 1.2 mW allowance, and in sleep, with
+its clock stopped, only the model's leakage.
 
 ==========================  ===========  ===========  ===========  ===========
 Power, mW                   Full, SS     Full, TT     Sleep, SS    Sleep, TT
 ==========================  ===========  ===========  ===========  ===========
-Registers                   4.47         5.65         0.54         0.65
-Logic                       2.71         3.37         0.10         0.01
-Clock tree                  4.51         5.52         0.70         0.78
-SRAMs (estimate)            27.86        27.85        1.03         1.03
-Total                       39.54        42.39        2.37         2.47
-Leakage, in the rows above  1.18         1.04         1.23         1.05
+Registers                   4.51         5.70         0.54         0.66
+Logic                       2.72         3.37         0.10         0.01
+Clock tree                  4.59         5.62         0.71         0.78
+SRAMs (estimate)            27.86        27.86        1.03         1.03
+Total                       39.68        42.55        2.38         2.48
+Leakage, in the rows above  1.19         1.05         1.24         1.05
 ==========================  ===========  ===========  ===========  ===========
 
 Almost all of the leakage is the SRAM model's 1.03 mW. The supply is 0.63 V
 at SS and 0.7 V at TT, so the average current of each rail (``VDD`` in,
-``VSS`` out) is 62.8 mA at full load and 3.8 mA in sleep at SS, and 60.6 mA
-and 3.5 mA at TT.
+``VSS`` out) is 63.0 mA at full load and 3.8 mA in sleep at SS, and 60.8 mA
+and 3.5 mA at TT. Release 1.0 (run 13) drew 0.14 mW less at full load at SS.
 
 The block's own static drop at full load and SS, by the sign-off's IR check
-in runs 11 and 13, leaves the rest of the 3% (18.9 mV) to the top level:
+in runs 13 and 14 (the same to 0.1 mV), leaves the rest of the 3% (18.9 mV)
+to the top level:
 
 =====  ===================  ===================
 Rail   Block's own drop     Left to the top

@@ -498,23 +498,22 @@ can be made in metal alone. Each island holds the gates and flip-flops for a
 small fix of the logic around it. The fixes that the spares must serve, and
 what each costs, are these.
 
-==============================================  ===============  =====  =====
-Fix                                             Clock            Gates  Flops
-==============================================  ===============  =====  =====
-an 8-bit counter of the tap receiver or the     ``core_clk``     5      0
-register block saturates instead of wrapping    or ``reg_clk``
-(a match on the count and a gate on its enable)
-a register field's reset value changed          ``reg_clk``      2      0
-(an OR with the reset for each bit)
-a register's address decode changed             ``reg_clk``      3      0
-(inverters and one XOR on the compare)
-a control level inverted or gated               any              1      0
-one register stage added on a control path      any              1      1
-(the flop and the gate that resets it)
-an output held by an added term                 lane's gated     11     1
-(``outN_en`` and the ten ``outN_sym`` bits,     branch
-with the term registered)
-==============================================  ===============  =====  =====
+==============================================  =========================  =====  =====
+Fix                                             Clock                      Gates  Flops
+==============================================  =========================  =====  =====
+an 8-bit counter saturates instead of wrapping  ``core_clk``, ``reg_clk``  5      0
+a register field's reset value changed          ``reg_clk``                2      0
+a register's address decode changed             ``reg_clk``                3      0
+a control level inverted or gated               any                        1      0
+one register stage added on a control path      any                        1      1
+an output held by an added term                 lane's gated branch        11     1
+==============================================  =========================  =====  =====
+
+The counter fix is a match on the count and a gate on its enable, in the tap
+receiver or the register block. The reset value takes an OR with the reset
+for each bit, and the decode takes inverters and one XOR on the compare. The
+added stage is the flip-flop and the gate that resets it. The held output
+covers ``outN_en`` and the ten ``outN_sym`` bits, with the term registered.
 
 Every island has the same mix, so that any of these fixes can be made from
 the nearest one. It holds 19 gates: three NAND2 and three NOR2, two INVx1 and

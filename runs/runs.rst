@@ -10,6 +10,8 @@ Rows up to global routing are timed on estimated wires. The sign-off rows
 and run 09's route and ECO rows are timed on wires extracted from the routed
 database, the route row before the ECO stage changes anything. Sign-off rows
 give the worst slack of both modes, and the router and deck violations.
+The sign-off row of ``0cc0a21`` is the trial run of the spares, whose
+clocks check failed on clock-pin slew (run 14's record).
 
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========
 Commit     TAPS    Stage       WNS, ps    TNS     Hold, ps  Overflow  Loop, ps     DRC     Cells   Cell um2  Record
@@ -46,4 +48,17 @@ ed34bea    20      sign-off    +71.8      0       +9.8      \-        189.7/265.
 7f83eef    20      route       +186.6     0       +7.0      0         186.6/431.0  0       52,225  7,034     13
 7f83eef    20      ECO         +71.8      0       +9.8      \-        189.7/265.5  \-      52,225  7,034     13
 7f83eef    20      sign-off    +71.8      0       +9.8      \-        189.7/265.5  0       52,225  7,034     13
+0cc0a21    20      placement   +217.4     0       -11.7     \-        217.4/441.3  \-      48,040  6,617     14
+0cc0a21    20      clock tree  +209.5     0       +11.4     \-        209.5/434.0  \-      53,105  7,132     14
+0cc0a21    20      groute      +165.5     0       +10.4     0         165.5/405.7  \-      \-      \-        14
+0cc0a21    20      route       +196.4     0       +2.8      0         196.4/426.0  0       53,120  7,134     14
+0cc0a21    20      ECO         +66.0      0       +8.8      \-        198.0/262.0  \-      53,120  7,134     14
+0cc0a21    20      sign-off    +66.0      0       +8.8      \-        198.0/262.0  0       53,120  7,134     14
+c846d35    20      synthesis   \-         \-      \-        \-        \-           \-      47,496  6,252     14
+c846d35    20      placement   +217.4     0       -11.7     \-        217.4/441.3  \-      48,040  6,617     14
+c846d35    20      clock tree  +209.5     0       +13.4     \-        209.5/433.4  \-      52,882  7,115     14
+c846d35    20      groute      +165.5     0       +11.6     0         165.5/404.7  \-      \-      \-        14
+c846d35    20      route       +197.1     0       +3.2      0         197.1/431.2  0       52,890  7,116     14
+c846d35    20      ECO         +63.0      0       +11.8     \-        198.7/267.5  \-      52,890  7,116     14
+c846d35    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     14
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========

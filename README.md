@@ -7,128 +7,146 @@ Tomlinson-Harashima precoder with `TAPS` = 20 feedback taps that arrive from
 the back-channel receiver. It is hardened as one flat ASAP7 block,
 `pollux_thp`, at 800 MHz, with eight 256x64 SRAMs.
 
-![Routed layout of release 1.0, one colour per unit, SRAMs in grey](doc/layout_small.png)
+![Routed layout of run 14, the release 1.1 candidate, one colour per unit, SRAMs in grey](doc/layout_small.png)
 
 Lane 0 lies above and lane 1 below, with the SRAM rows on the north and south
 edges, the precoders in the east and the register block in the north-east
 corner. `doc/final_layout.png` draws the same routed database larger, with
-the M8/M9 supply mesh and a key to the units (`make picture`).
+the M8/M9 supply mesh, the 27 spare-cell islands boxed in magenta and a key
+to the units (`make picture`).
 
 ## Targets and results
 
-The figures come from run 13 (`runs/13-release.rst`), the release run: one
-`make RECORD=1 signoff` from a fresh clone at commit `7f83eef`, in a new
-build folder at 8 threads, which gave `SIGNOFF PASS` with `signoff/pending`
-empty (28 checks passed, six not applicable), and every own check and the
-scan simulation passed. `make release-check` then passed the sign-off
-command's release bars on the same build (29 checks passed). Run 13 repeated
-run 11 (`runs/11-clean-signoff.rst`, commit `ed34bea`) to the last digit.
-SRAM power and timing rest on the abstract, typical-only model and are
-estimates.
+The figures come from run 14 (`runs/14-release-1.1.rst`): one
+`make RECORD=1 signoff` from a fresh clone at commit `c846d35`, in a new
+build folder at 8 threads. The sign-off command gave `SIGNOFF PASS` with
+`signoff/pending` empty (28 checks passed, six not applicable) and every own
+check passed, but the scan simulation failed, because its script counted
+the 54 spare flops as scan flops that the chains should hold. With the
+script fixed (`a7c66af`) the simulation passes on run 14's final netlist.
+`make release-check` on the same build passed the sign-off command's release
+bars (`SIGNOFF PASS`, 29 checks passed). SRAM power and timing
+rest on the abstract, typical-only model and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Payload rate, slower lane | at least 3,020 Mb/s | 3,022.06 Mb/s | bench `+test=workload` (FIGURE `payload_mbps`) |
 | Bench, twelve runs, RTL and netlists | all pass | all pass on RTL, synthesized and final netlists | `signoff` bench, gatesim |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff` mutants |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` mutants |
 | Coverage | 90% lines and branches | 100% and 100% | `signoff` coverage |
-| Cells | about 48,000 (ceiling 96,000) | 47,450 synthesized, 48,632 placed (taps aside) | `signoff` size, placement |
+| Cells | about 48,000 (ceiling 96,000) | 47,496 synthesized, 49,297 placed (taps aside), 702 of them spares | `signoff` size, placement |
 | Outline | at most 23,330 um2 | 186.192 x 125.28 um, 23,326.1 um2 | `signoff` goals |
-| Setup at SS, 5% OCV, both modes | met at 1.25 ns | +71.8 ps (`func`), +4,408.9 ps (`shift`) | `signoff` slack |
-| Hold at FF, both modes | met | +9.8 ps | `signoff` slack |
-| Loop slack (one-tap loop, Y to D) | met, no exception | +189.7 ps, +265.5 ps at SS | `make loop-slack` |
-| Port registers, `core_clk` | within 62.5 ps of the mean | 21 ps | `signoff` clocks |
-| Clock-pin slew at TT | at most 60 ps | 48.3 ps | `signoff` clocks |
-| SLVT share | at most 25% | 0.16% (94.0% RVT after the ECO) | `make vt-mix` |
-| Idle to full-load cell power | at most 15% | 11.46%: 1.34 of 11.68 mW, final netlist's activity at SS | `make idle-power` |
-| Power, workload at SS | estimate | 39.5 mW, 27.9 mW of it the SRAMs (estimate) | `signoff` power |
+| Setup at SS, 5% OCV, both modes | met at 1.25 ns | +63.0 ps (`func`), +4,403.6 ps (`shift`) | `signoff` slack |
+| Hold at FF, both modes | met | +11.8 ps | `signoff` slack |
+| Loop slack (one-tap loop, Y to D) | met, no exception | +198.7 ps, +267.5 ps at SS | `make loop-slack` |
+| Port registers, `core_clk` | within 62.5 ps of the mean | 30 ps | `signoff` clocks |
+| Clock-pin slew at TT | at most 60 ps | 26.7 ps | `signoff` clocks |
+| SLVT share | at most 25% | 0.15% (92.3% RVT after the ECO) | `make vt-mix` |
+| Idle to full-load cell power | at most 15% | 11.44%: 1.35 of 11.82 mW, final netlist's activity at SS | `make idle-power` |
+| Power, workload at SS | estimate | 39.7 mW, 27.9 mW of it the SRAMs (estimate) | `signoff` power |
 | Static IR drop at SS | 3% per rail | 1.76% on VSS (11.1 mV), 1.16% on VDD | `signoff` ir |
-| Scan | 8 chains within 10% | 791 to 797 flops, 0.8% apart | `make scan-sim` |
+| Scan | 8 chains within 10% | 787 to 801 flops, 1.7% apart (54 spare flops out of the chains) | `make scan-sim` |
+| Spares | about 1 to 2% of the cells, as planned | 27 islands, 702 cells, 80.3 um2, unchanged from placement to the final database | `make spare-check` |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside the stock classes, GDS traced to the database | `signoff` routing, drc, lvs |
 | Equivalence, crossings | proved, listed | final netlist equal to the synthesized one, 58 crossings with their schemes | `signoff` equiv, rtl, crossings |
 
+Against release 1.0 (run 13) the spares and the revision field cost 82.5
+um2 of cell area (utilization 57.51% to 57.88%), 0.14 mW at full load at SS
+and 8.8 ps of setup slack. Hold slack rose by 2.0 ps and the worst clock-pin
+slew fell from 48.3 to 26.7 ps, because each SRAM is now clocked from a
+buffer of its own (`runs/14-release-1.1.rst`).
+
 ## Status
 
-Signed off: release 1.0 of `pollux_thp`, by one clean `make signoff` at
-commit `7f83eef` (run 13), both modes, with nothing open, and the release
-bars of `make release-check`. The RTL and the outline are frozen
-(`doc/plan.rst`). CI runs `make ci`, which includes coverage; it passed on
-a clean clone with an empty HOME at `7f83eef` (12 min 53 s) and at `ec3a708`
-(13 min 33 s), after which only this README changed.
+Signed off: release 1.0 of `pollux_thp`, at commit `7f83eef` (run 13).
+
+Release 1.1 (release 1.0 with spare-cell islands and a metal revision field)
+is built, and its layout passed the sign-off command in run 14, but it is
+not yet signed off: run 14's `make signoff` failed in the project's scan
+simulation script, fixed after the run, and no clean run has been made at
+the fixed commit. The layout, flow and RTL of that commit are those of run
+14; only the script changed. The RTL and the outline are frozen
+(`doc/plan.rst`).
+
+CI runs `make ci`, which includes coverage, the mutant checks and the spare
+check with its planted faults; it passed on a clean clone with an empty HOME
+at `c846d35` (28 min 52 s at 4 threads, beside run 14). The commits after `c846d35` fix
+the scan simulation's count, cut `make spare-faults` from about 12 to under
+3 minutes, and change documents and records.
 
 Closed: the specification and interface (`doc/`), the review table for both
-reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20, the
-testbench, the constraints of both modes, the flow from synthesis through
-scan, clock tree, routing, the ECO stage, fill, GDS and the hand-off views
-with their notes (`doc/integration.rst`), the clean sign-offs of runs 11 and
-13, and release 1.0.
+reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 with the
+metal revision field, the testbench with every timing figure stated in the
+interface, the constraints of both modes, the flow from synthesis through
+scan, spares, clock tree, routing, the ECO stage, fill, GDS and the hand-off
+views with their notes (`doc/integration.rst`), the clean sign-offs of runs
+11 and 13, release 1.0, and the clean run of the release 1.1 candidate
+(run 14), which passed everything but the scan simulation script's count.
 
 Open:
 
-- No clean `make signoff` ran at a commit after `7f83eef`. The later commits
-  change the ECO stage's repair branch (`flow/eco_repair.tcl`), which a
-  clean build does not take, add a probe under `tests/cases/`, and change
-  documents and run records.
+- Release 1.1: one clean `make RECORD=1 signoff` from a fresh clone at a
+  commit at or after `a7c66af`, then `make release-check`, to be run early
+  in a session (about 2 hours). Run 14 shows what it should give.
+- Mutant 102 (no clear of lane 1's units at wake) survives the sign-off
+  bench and has no test and no complete proof. `make mutant-checks` proves
+  the lane control, mapper and precoder steps of its equivalence; the
+  framer, encoder and interleaver steps are not proved
+  (`runs/15-mutant-survivors.rst`).
 
 Known limits, none of them a check that failed:
 
-- The ECO stage's repair branch (slew buffers, hold and setup repair and a
-  reroute on the routed database) is shown on one case only, made by moving
-  the hold buffers of run 13's routed database to SLVT (run 12): it routed
-  clean, and the nine layout and timing checks of the sign-off command that
-  ran on the result passed. No database of the flow has needed it since
-  run 08. The repaired database keeps its clock wires as routed but loses
-  the tree's non-default rules, which a new router session would otherwise
-  hold against the clock pins' shapes.
+- Mutants 0 and 107 (SRAM wrapper) are proved equivalent on an interleaver
+  miter that takes four of the interleaver's own input checks as
+  assumptions; those hold in the bench's simulations but are not proved for
+  the whole block. Mutant 106 is killed by a register-block testbench with
+  skewed bits, and mutant 12 by `make lane-clock`; both survive the
+  port-level bench in zero-delay simulation.
+- The spare check counts loop cells that legalization set beside an island
+  (none in run 14) but holds only that none lies inside one. The register
+  block's hold buffers outside its fence are held to the general 24 um
+  reach, not the fence's 12 um.
+- `make lane-clock` judges each sleep from 4 cycles after it starts, derived
+  from lane control. A sleep after a cancelled wake or a scan shift is not
+  judged until the next visible start, and the netlist run has no cell
+  delays, so clock glitches are not seen.
+- The ECO stage's repair branch is shown on one case only (run 12), and the
+  repaired database loses the clock tree's non-default rules.
 - The DRC deck ran on 50 of the die's 247 windows, which the command draws,
-  and does not judge the 42,124 markers in the classes that stock blocks
-  share. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells'
-  pins without extracting devices.
-- Mutants 0 and 107 (SRAM wrapper), 12 (lane clock gate held open in
-  sleep), 102 and 106 survive the sign-off bench. No port shows them, and
-  the sign-off's rules keep the bench at the ports. Mutant 12 is caught by
-  the own check `make lane-clock`, which counts the lane clocks' edges at the
-  SRAMs during link sleep; the others have no test.
-- The testbench still keeps allowances that the interface does not state:
-  8 core cycles for a frame close or wake request, the ready and wake
-  windows (10, 45, 35 and 63 core cycles), reads of 0 for 7 `reg_clk`
-  cycles after a register reset, a two-edge window on the last word before
-  an empty lane, and a margin on the idle blocks. The decision-point, read
-  and last-block figures are stated and used.
+  and does not judge the markers in the classes that stock blocks share.
+  ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins
+  without extracting devices.
 - The timing models are compared with the block's own timing in the same
   timer (OpenSTA). Between the three pin conditions that the comparison
   samples, their pessimism rests on a 1.5 ps guard on every arc.
-- `make lane-clock` probes the clocks at the SRAM macros only, not at the
-  lanes' registers, and leaves the first 64 cycles of each sleep unjudged.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit `7f83eef`, signed off by run 13
 (`runs/13-release.rst`): `make RECORD=1 signoff` from a fresh clone at that
 commit gave `SIGNOFF PASS` with `signoff/pending` empty, `own-checks: PASS`
 and `scan-sim: PASS`, and `make release-check` on the same build gave
 `SIGNOFF PASS` with the release bars. The hand-off is what `make views`
-writes at that commit: GDS, LEF, Liberty for each mode, corner and check,
-SPEF, the SDC of both modes and the netlist, with the integration notes in
-`doc/integration.rst` (pins, budgets, clocks, models, scan shift, supply
-mesh, routing over the block, power).
+writes at that commit, with the integration notes in `doc/integration.rst`.
+Commits after `7f83eef` are not part of release 1.0.
 
-Commits after `7f83eef` are not part of release 1.0. They make the ECO
-stage's repair branch route clean on a routed database (run 12,
-`runs/12-eco-repair.rst`), which the release build did not take, since its
-first ECO pass found nothing to repair, and they bring the documents and run
-records to runs 12 and 13.
+Release 1.1 is not declared yet. It adds 27 spare-cell islands (702 cells,
+80.3 um2) and a metal revision field (`REVISION` at 0x001C, reading 0x0) in
+the base layers (`doc/plan.rst`, Spare cells), so that a later fix can be
+made in metal alone. Its candidate is `a7c66af` or a later commit that
+changes no RTL, flow or check, once a clean run there passes.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case files, `signoff` on lock, design, bench, mutants and coverage, the lane-clock check on the RTL, the flow through placement, the floorplan rules and early sign-off |
+| `make ci` | the test command: model self-test, case files, `signoff` on lock, design, bench, mutants and coverage, the lane-clock check on the RTL, the mutant checks, the flow through placement, the floorplan rules, early sign-off, and the spare check with its planted faults |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stage by stage, each from the previous stage's database in `build/pollux_thp` |
 | `make views` | the hand-off views in `build/pollux_thp/views` (`doc/integration.rst`): LEF, Liberty for each mode, corner and check, SPEF, SDC of both modes, netlist and GDS, with the models compared to the block's own timing |
 | `make signoff` | the whole flow from a clean checkout to GDS and the views, then the sign-off command, the project's own checks and the scan simulation (`RECORD=1` writes `runs/signoff.csv`) |
 | `make release-check` | after `make RECORD=1 signoff`, the sign-off command with the release bars on the same build (`--release`: every check, nothing open, figures equal to the record) |
 | `make own-checks`, `make scan-sim` | the project's own checks alone, on what the build holds |
+| `make spare-check`, `make spare-faults`, `make mutant-checks` | the spare islands and revision pairs against the plan and the placed database, the same check on six planted faults, and the checks of the mutants that the port-level bench leaves |
 | `make paths`, `make power-figures`, `make picture` | the worst paths by class, the power by group at SS and TT, and the layout pictures in `doc/` |
 
 The flow needs these installed tools: `signoff` (the project's sign-off
