@@ -70,9 +70,8 @@ the fixed commit. The layout, flow and RTL of that commit are those of run
 
 CI runs `make ci`, which includes coverage, the mutant checks and the spare
 check with its planted faults; it passed on a clean clone with an empty HOME
-at `c846d35` (28 min 52 s at 4 threads, beside run 14). The commits after `c846d35` fix
-the scan simulation's count, cut `make spare-faults` from about 12 to under
-3 minutes, and change documents and records.
+at `c846d35` (28 min 52 s at 4 threads, beside run 14) and at `e34952f`
+(15 min 0 s at 8 threads), after which only this README changed.
 
 Closed: the specification and interface (`doc/`), the review table for both
 reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 with the
