@@ -11,7 +11,18 @@ module wake_drain (
 );
 
   localparam logic [1:0] SLEEP = 2'd0;
+  localparam logic [1:0] ACTIVE = 2'd1;
+  localparam logic [12:0] DECISION = 13'd5407;
+  localparam logic [12:0] LAST_SYMBOL = 13'd5439;
   localparam logic [10:0] PAD_SEED = 11'h7ff;
+  localparam logic [11:0] TRAILER_SLOT = 12'd2055;
+  localparam logic [9:0] DATA_SYMBOLS = 10'd514;
+  localparam logic [9:0] CODE_SYMBOLS = 10'd544;
+  localparam logic [12:0] BLOCK_DATA_SYMBOLS = 13'd2056;
+  localparam logic [6:0] LAST_WORD = 7'd90;
+  localparam logic [6:0] LAST_GROUP = 7'd90;
+  localparam logic [10:0] BLOCK_PAIRS = 11'd1088;
+  localparam logic [10:0] LAST_GROUP_START = 11'd1080;
 
   logic core_ready_n;
   logic core_reset_n;
@@ -181,13 +192,6 @@ module wake_drain (
   end
 
   // Support the induction
-  localparam logic [1:0] ACTIVE = 2'd1;
-  localparam logic [12:0] DECISION = 13'd5407;
-  localparam logic [12:0] LAST_SYMBOL = 13'd5439;
-  localparam logic [9:0] DATA_SYMBOLS = 10'd514;
-  localparam logic [12:0] BLOCK_DATA_SYMBOLS = 13'd2056;
-  localparam logic [6:0] LAST_GROUP = 7'd90;
-
   // Follow the reset, the request and whether the block before the current one carried data
   logic reset_last = 1'b0;
   logic [3:0] request_last;
@@ -212,6 +216,7 @@ module wake_drain (
   end
 
   // Place the read side in the block from the symbol count
+  // A group is promoted at the last take of the group before, every 60 symbols, and the next one is fetched at once.
   logic [12:0] count;
   logic        data;
   logic        next_data;
@@ -228,12 +233,12 @@ module wake_drain (
   assign lead = count - DECISION;
 
   always_comb begin
-    if (taken < 11'd1080) begin
+    if (taken < LAST_GROUP_START) begin
       group = 7'(taken / 11'd12);
       left = 4'd12 - 4'(taken % 11'd12);
     end else begin
       group = LAST_GROUP;
-      left = 4'(11'd1088 - taken);
+      left = 4'(BLOCK_PAIRS - taken);
     end
   end
 
@@ -374,14 +379,14 @@ module wake_drain (
     end
   end
 
-  // Relate the framer, encoder and interleaver fill positions
+  // Count the block's data symbols at the framer and behind the encoder
   logic [9:0]  written;
   logic        wrapped;
   logic [12:0] encoded;
   logic [12:0] framed;
 
   assign written = 10'(interleaver.write_word) * 10'd6 + 10'(interleaver.write_slot) + 10'(encoder.code_valid);
-  assign wrapped = written == 10'd544;
+  assign wrapped = written == CODE_SYMBOLS;
   assign encoded = (13'(interleaver.write_codeword) + 13'(wrapped)) * 13'(DATA_SYMBOLS)
                  + ((encoder.position < DATA_SYMBOLS) ? 13'(encoder.position) : 13'(DATA_SYMBOLS));
   assign framed = ((framer.fill_pair == interleaver.write_pair) ? 13'd0 : BLOCK_DATA_SYMBOLS) + 13'(framer.slot) - 13'(framer.symbol_valid);
@@ -394,17 +399,18 @@ module wake_drain (
   always_comb begin
     if (!core_reset) begin
       assert (encoder.symbol_ready == (encoder.position < DATA_SYMBOLS));
-      assert (encoder.position <= 10'd543);
-      assert ((interleaver.write_slot <= 3'd5) & (interleaver.write_word <= LAST_GROUP));
-      assert ((interleaver.write_word != LAST_GROUP) | (interleaver.write_slot <= 3'd3));
+      assert (encoder.position < CODE_SYMBOLS);
+      assert ((interleaver.write_slot <= 3'd5) & (interleaver.write_word <= LAST_WORD));
+      assert ((interleaver.write_word != LAST_WORD) | (interleaver.write_slot <= 3'd3));
       assert (encoder.position == (wrapped ? 10'd0 : written));
-      assert (framer.slot <= 12'd2055);
-      assert (framer.at_trailer == (framer.slot == 12'd2055));
+      assert (framer.slot <= TRAILER_SLOT);
+      assert (framer.at_trailer == (framer.slot == TRAILER_SLOT));
       assert ((framer.slot != '0) | (framer.word_count == '0));
       assert (framer.ended | (framer.pad_state == PAD_SEED) | ((framer.slot == '0) & framer.symbol_valid));
       assert (encoded == framed);
+      assert (!framer.at_trailer | !framer.symbol_valid | symbol_ready);
 
-      // Pairs
+      // Keep a pair full only between its last write and its last fetch
       assert ((framer.fill_pair == interleaver.write_pair) | !interleaver.full[interleaver.write_pair]);
       assert ((framer.fill_pair == interleaver.write_pair) | (framer.slot == '0) | !interleaver.full[framer.fill_pair]);
       assert ((framer.fill_pair != interleaver.write_pair) | (framer.slot == '0) | !interleaver.full[interleaver.write_pair]);
@@ -421,6 +427,5 @@ module wake_drain (
       end
     end
   end
-
 
 endmodule
