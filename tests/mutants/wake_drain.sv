@@ -191,8 +191,7 @@ module wake_drain (
     end
   end
 
-  // Support the induction
-  // Follow the reset, the request and whether the block before the current one carried data
+  // Follow the reset, the request and the data flag of the block before
   logic reset_last = 1'b0;
   logic [3:0] request_last;
   logic last_data = 1'b0;
@@ -206,7 +205,7 @@ module wake_drain (
       last_data <= mapper.data;
   end
 
-  // Keep a reset two cycles long
+  // Check that a reset lasts two cycles or more
   always_comb begin
     assert (!(core_reset_sync.stage1 & !core_reset_sync.stage2 & core_reset_sync.stage3));
     if (core_reset_sync.stage2 & !core_reset_sync.stage3)

@@ -8,6 +8,7 @@ module wake_drain_encoder (
 );
 
   localparam int DATA_SYMBOLS = 514;
+  localparam int CODE_SYMBOLS = 544;
   localparam int PARITY_SYMBOLS = 30;
 
   logic       symbol_ready;
@@ -37,10 +38,10 @@ module wake_drain_encoder (
       assume (reset);
   end
 
-  // Clear the remainder from the bottom during the parity shift
+  // Check that the parity shift clears the remainder from the bottom up
   always_comb begin
     if (started) begin
-      assert (encoder.position <= 10'd543);
+      assert (encoder.position < 10'(CODE_SYMBOLS));
       assert (symbol_ready == (encoder.position < 10'(DATA_SYMBOLS)));
       assert ((encoder.position != '0) | (encoder.remainder == '0));
     end

@@ -39,10 +39,13 @@ module wake_drain_framer (
     started <= 1'b1;
   end
 
-  // Take the trailer at once, as the lane proof shows for the encoder
   always_comb begin
     if (!started)
       assume (reset);
+  end
+
+  // Take the trailer at once, as the lane proof shows for the encoder
+  always_comb begin
     assume (!framer.at_trailer | !symbol_valid | symbol_ready);
   end
 
