@@ -187,7 +187,7 @@ module wake_drain (
       assert (!interleaver.bank[0].memory.read_pending & !interleaver.bank[1].memory.read_pending);
       assert (!interleaver.bank[2].memory.read_pending & !interleaver.bank[3].memory.read_pending);
 
-      assert (!mapper.take & !mapper.data & mapper.phase == '0 & mapper.map_mode == SLEEP);
+      assert (!mapper.take & !mapper.data & mapper.phase == '0 & mapper.map_mode == SLEEP & mapper.map_level == '0);
     end
   end
 
