@@ -24,15 +24,25 @@ PROOFS = [
     ("mutant 107, bank 2 loads on a write", "mutant_107_read_write.patch", 2, "pass"),
     ("fault, bank 0 never loads", "interleaver_read_fault.patch", 0, "fail"),
 ]
+LANE_SOURCES = ["thp_reset_sync.sv", "thp_sync.sv", "thp_lane_ctrl.sv", "thp_clock_gate.sv", "thp_framer.sv",
+                "thp_rs_encoder.sv", "thp_interleaver.sv", "thp_sram_256x64.sv", "thp_mapper.sv"]
 WAKE_PROOFS = [
     ("wake, lane control keeps the lane quiet", "lane_ctrl_wake", "thp_lane_ctrl.sv", None, "pass"),
     ("wake, mapper matches its cleared copy", "mapper_wake", "thp_mapper.sv", None, "pass"),
     ("wake, precoder settles in three quiet edges", "precoder_quiet", "thp_precoder.sv", None, "pass"),
     ("wake, precoder drains to its cleared copy", "precoder_wake", "thp_precoder.sv", None, "pass"),
+    ("wake, lane idle when the gate closes, mutant 102", "wake_drain", LANE_SOURCES, "mutant_102_wake_clear.patch", "pass"),
+    ("wake, lane idle when the gate closes, design as it is", "wake_drain", LANE_SOURCES, None, "pass"),
+    ("wake, encoder remainder clear at position 0", "wake_drain_encoder", "thp_rs_encoder.sv", None, "pass"),
+    ("wake, framer buffer clear above its fill level", "wake_drain_framer", "thp_framer.sv", None, "pass"),
     ("fault, wake eight symbols before the boundary", "lane_ctrl_wake", "thp_lane_ctrl.sv", "lane_wake_fault.patch", "fail"),
     ("fault, mapper keeps its pattern at a block start", "mapper_wake", "thp_mapper.sv", "mapper_seed_fault.patch", "fail"),
     ("fault, precoder chain reaches D while quiet, settling", "precoder_quiet", "thp_precoder.sv", "precoder_drain_fault.patch", "fail"),
     ("fault, precoder chain reaches D while quiet, draining", "precoder_wake", "thp_precoder.sv", "precoder_drain_fault.patch", "fail"),
+    ("fault, lane leaves ACTIVE with the interleaver busy", "wake_drain", LANE_SOURCES, "wake_drain_busy_fault.patch", "fail"),
+    ("fault, last group one pair longer than the mapper takes", "wake_drain", LANE_SOURCES, "wake_drain_pairs_fault.patch", "fail"),
+    ("fault, encoder keeps its remainder through the parity", "wake_drain_encoder", "thp_rs_encoder.sv", "wake_drain_encoder_fault.patch", "fail"),
+    ("fault, framer shifts a symbol out by nine bits", "wake_drain_framer", "thp_framer.sv", "wake_drain_framer_fault.patch", "fail"),
 ]
 SKEW_RUNS = [
     ("design as it is", None, "pass"),
@@ -139,9 +149,15 @@ def run_wake_proof(name, stem, source, patch, expected, work):
     if staging.exists():
         shutil.rmtree(staging)
     staging.mkdir()
-    shutil.copy(rtl / source, staging)
+    for file_name in [source] if isinstance(source, str) else source:
+        shutil.copy(rtl / file_name, staging)
     shutil.copy(HERE / f"{stem}.sv", staging)
     shutil.copy(HERE / f"{stem}.sby", staging)
+
+    # Stage the free macro and the gate model where the lane harness reads them
+    for support in ("ram_free.sv", "wake_drain_icg.sv"):
+        if support in (HERE / f"{stem}.sby").read_text():
+            shutil.copy(HERE / support, staging)
 
     started = time.monotonic()
     log_path = work / "sby.log"
