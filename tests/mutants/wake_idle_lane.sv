@@ -49,6 +49,10 @@ module wake_idle_lane (
       if (control.clear)
         assert (gate_enable & !accept & !start_read & !block_start);
 
+      // Close the gate only at an edge without accept, so the framer's in_tready sleeps low
+      if (gate_enable & (state == 2'd0) & (control.count == 13'd6))
+        assert (!accept);
+
       // Support the induction
       if (!gate_enable)
         assert ((state == 2'd0) & !start_read & !block_start);
