@@ -263,13 +263,10 @@ module wake_idle_miter #(
     end
   end
 
-  // Take the cleared interleaver's checks on its inputs and banks, which the written-location run proves
+  // Take the cleared interleaver's check on its banks, which the written-location run proves
   always_comb begin
-    if (!wake & !reset) begin
-      assume (!cleared_interleaver.code_valid | !cleared_interleaver.full[cleared_interleaver.write_pair]);
-      assume (!cleared_interleaver.issue_first | cleared_interleaver.full[cleared_interleaver.read_pair]);
+    if (!wake & !reset)
       assume ((cleared_interleaver.write_hit & cleared_interleaver.read_hit) == '0);
-    end
   end
 
   // Compare the outputs that leave the units
