@@ -209,19 +209,23 @@ module wake_idle_miter #(
     return bank ^ {offset, 1'b0};
   endfunction
 
-  // Mark the cleared banks that have loaded a shared word since the wake
+  // Mark the cleared banks that have loaded a shared word, the first block start and the first group since the wake
   logic [3:0] loaded = '0;
   logic       started = 1'b0;
+  logic       promoted = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       loaded <= '0;
       started <= 1'b1;
+      promoted <= 1'b1;
     end else begin
       if (age >= 2'd2)
         loaded <= loaded | cleared_pending;
       if (block_start)
         started <= 1'b1;
+      if (!wake & cleared_interleaver.promote)
+        promoted <= 1'b1;
     end
   end
 
@@ -257,16 +261,19 @@ module wake_idle_miter #(
       assume (!kept_interleaver.reading & !kept_interleaver.fetching);
       assume (kept_interleaver.read_first == '0 && kept_interleaver.read_second == '0);
       assume (!kept_interleaver.next_valid && kept_interleaver.current_pairs == '0);
-      assume (!kept_interleaver.pair_select && kept_interleaver.current_word == '0);
+      assume (!kept_interleaver.pair_select);
 
       assume (kept_mapper.map_mode == SLEEP && !kept_mapper.data && !kept_mapper.take);
     end
   end
 
-  // Take the cleared interleaver's check on its banks, which the written-location run proves
+  // Take the cleared interleaver's check on its banks and the mapper's rule of mapping data only from a current group
+  // The written-location run proves the first, the read run the second.
   always_comb begin
-    if (!wake & !reset)
+    if (!wake & !reset) begin
       assume ((cleared_interleaver.write_hit & cleared_interleaver.read_hit) == '0);
+      assume (!cleared_mapper.data_now | (cleared_interleaver.current_pairs != '0));
+    end
   end
 
   // Compare the outputs that leave the units
@@ -374,7 +381,10 @@ module wake_idle_miter #(
         assert (kept_interleaver.next_word[3] == cleared_interleaver.next_word[3]);
         assert (kept_interleaver.next_last == cleared_interleaver.next_last);
       end
-      assert (kept_interleaver.current_word == cleared_interleaver.current_word);
+      if (promoted)
+        assert (kept_interleaver.current_word == cleared_interleaver.current_word);
+      else
+        assert (cleared_interleaver.current_pairs == '0);
       assert (kept_interleaver.current_pairs == cleared_interleaver.current_pairs);
       assert (kept_interleaver.pair_select == cleared_interleaver.pair_select);
     end
