@@ -365,11 +365,23 @@ module wake_idle_miter #(
         assert (kept_interleaver.fetch_last == cleared_interleaver.fetch_last);
       end
 
-      // Require a loaded word where the read side samples a bank
-      if (cleared_interleaver.read_first[2] | cleared_interleaver.read_second[2])
-        for (int b = 0; b < 4; b++)
-          if (b[1] == cleared_interleaver.fetch_pair)
+      // Follow each read of the cleared copy from its pins to the sampled word
+      assert (cleared_interleaver.read_second[1:0] == cleared_interleaver.read_first[2:1]);
+      assert ($countones({cleared_interleaver.read_first, cleared_interleaver.read_second[2]}) <= 1);
+      if ((cleared_interleaver.read_first != '0) | (cleared_interleaver.read_second != '0))
+        assert (cleared_interleaver.fetching);
+      if (age == 2'd1)
+        assert ((cleared_interleaver.read_first == '0) & (cleared_interleaver.read_second == '0));
+      for (int b = 0; b < 4; b++) begin
+        if (b[1] == cleared_interleaver.fetch_pair) begin
+          if (cleared_interleaver.read_first[0] | cleared_interleaver.read_second[0])
+            assert (cleared_interleaver.bank_select[b] & !cleared_interleaver.bank_write[b]);
+          if (cleared_interleaver.read_first[1] | cleared_interleaver.read_second[1])
+            assert (cleared_pending[b] & (age >= 2'd2));
+          if (cleared_interleaver.read_first[2] | cleared_interleaver.read_second[2])
             assert (loaded[b]);
+        end
+      end
 
       assert (kept_interleaver.next_valid == cleared_interleaver.next_valid);
       if (cleared_interleaver.next_valid | cleared_interleaver.read_second[2]) begin
