@@ -70,7 +70,7 @@ module wake_idle_written (
       written <= 1'b1;
   end
 
-  // Take the interleaver's checks on its inputs
+  // Take the interleaver's checks on its inputs, which the fill and read runs prove for the cleared lane
   always_comb begin
     if (!wake & !reset) begin
       assume (!code_valid | !full[cleared.write_pair]);
