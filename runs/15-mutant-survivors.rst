@@ -3,7 +3,8 @@ Mutant survivors of the port-level bench
 
 The sign-off's mutant check of run 13 left four survivors that the port-level
 bench does not catch. Run 15 answers three of them with a check of their own
-under ``tests/mutants`` and leaves one open. You run every check with::
+under ``tests/mutants`` and leaves one open, mutant 102, which run 17
+(``runs/17-mutant-102.rst``) settles. You run every check with::
 
     make mutant-checks
 
@@ -20,7 +21,7 @@ Mutant   Change                                                Can change output
 0        ``bank[0].memory.read_pending`` stuck at 1            no                   proved equivalent
 107      ``write`` stuck at 0 in ``bank[2]``'s load flag        no                   proved equivalent
 106      two-sample agreement of ``lane1_state_crossing`` off  yes                  killed by the skew testbench
-102      no clear of lane 1's units at wake                    not settled          open, three wake steps proved
+102      no clear of lane 1's units at wake                    no                   proved equivalent in run 17
 =======  ====================================================  ===================  ==================================
 
 Each mutated source is a patch in ``tests/cases`` and is applied by the check
@@ -71,9 +72,10 @@ properties:
 
 Because every output of the interleaver is equal under these input rules,
 the rest of the block sees the same values and every output of
-``pollux_thp`` is unchanged. Note that the input rules are not proved at the
-block level. They are the interleaver's own assertions, which every run of
-the port-level bench checks.
+``pollux_thp`` is unchanged. The input rules are the interleaver's own
+assertions, which every run of the port-level bench checks. They were not
+proved at the lane in this run. Run 17 proves them there, on the lane
+harness of its wake proofs.
 
 Results of the proofs::
 
@@ -256,22 +258,10 @@ count after the wake, at step 3 of the base case, before the gate property
 itself is reached. The drain fault fails the kept copy's zero ``D`` register
 on the first edge after the wake, before any output differs.
 
-What remains open
-~~~~~~~~~~~~~~~~~
+What remained open
+~~~~~~~~~~~~~~~~~~
 
-The framer, encoder and interleaver are not covered. Two steps are missing
-for them:
-
-* A proof that they are idle when the gate closes. This ties the
-  interleaver's read side (``current_pairs``, ``fetch_group``, ``next_valid``)
-  and the mapper's phase to the lane control count over a whole block of
-  5,440 symbols, and it must hold for the mutant as well, whose lane is never
-  cleared.
-* A proof that an idle unit matches its cleared copy. For the interleaver
-  the pair pointers of the mutant can be 1, so the two designs write and read
-  different banks, and the proof must show that every read returns a word
-  written since the wake.
-
-Until these close, the ``pair`` input of the mapper and the busy and
-``data_ready`` inputs of the lane control are not shown to be equal in both
-designs, so the proved steps do not reach the block outputs.
+The framer, encoder and interleaver were not covered here. Two steps were
+missing for them: a proof that they are idle when the gate closes, and a
+proof that an idle unit matches its cleared copy. Run 17 adds both, with the
+interleaver's pair offset, and settles mutant 102 as equivalent.
