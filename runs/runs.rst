@@ -11,7 +11,9 @@ and run 09's route and ECO rows are timed on wires extracted from the routed
 database, the route row before the ECO stage changes anything. Sign-off rows
 give the worst slack of both modes, and the router and deck violations.
 The sign-off row of ``0cc0a21`` is the trial run of the spares, whose
-clocks check failed on clock-pin slew (run 14's record).
+clocks check failed on clock-pin slew (run 14's record). The rows of
+``c22ba17`` (run 16) repeat those of ``c846d35`` exactly, because the flow
+rebuilt the same layout.
 
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========
 Commit     TAPS    Stage       WNS, ps    TNS     Hold, ps  Overflow  Loop, ps     DRC     Cells   Cell um2  Record
@@ -61,4 +63,11 @@ c846d35    20      groute      +165.5     0       +11.6     0         165.5/404.
 c846d35    20      route       +197.1     0       +3.2      0         197.1/431.2  0       52,890  7,116     14
 c846d35    20      ECO         +63.0      0       +11.8     \-        198.7/267.5  \-      52,890  7,116     14
 c846d35    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     14
+c22ba17    20      synthesis   \-         \-      \-        \-        \-           \-      47,496  6,252     16
+c22ba17    20      placement   +217.4     0       -11.7     \-        217.4/441.3  \-      48,040  6,617     16
+c22ba17    20      clock tree  +209.5     0       +13.4     \-        209.5/433.4  \-      52,882  7,115     16
+c22ba17    20      groute      +165.5     0       +11.6     0         165.5/404.7  \-      \-      \-        16
+c22ba17    20      route       +197.1     0       +3.2      0         197.1/431.2  0       52,890  7,116     16
+c22ba17    20      ECO         +63.0      0       +11.8     \-        198.7/267.5  \-      52,890  7,116     16
+c22ba17    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     16
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========

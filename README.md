@@ -7,7 +7,7 @@ Tomlinson-Harashima precoder with `TAPS` = 20 feedback taps that arrive from
 the back-channel receiver. It is hardened as one flat ASAP7 block,
 `pollux_thp`, at 800 MHz, with eight 256x64 SRAMs.
 
-![Routed layout of run 14, the release 1.1 candidate, one colour per unit, SRAMs in grey](doc/layout_small.png)
+![Routed layout of run 16, release 1.1, one colour per unit, SRAMs in grey](doc/layout_small.png)
 
 Lane 0 lies above and lane 1 below, with the SRAM rows on the north and south
 edges, the precoders in the east and the register block in the north-east
@@ -17,22 +17,22 @@ to the units (`make picture`).
 
 ## Targets and results
 
-The figures come from run 14 (`runs/14-release-1.1.rst`): one
-`make RECORD=1 signoff` from a fresh clone at commit `c846d35`, in a new
+The figures come from run 16 (`runs/16-release-1.1.rst`): one
+`make RECORD=1 signoff` from a fresh clone at commit `c22ba17`, in a new
 build folder at 8 threads. The sign-off command gave `SIGNOFF PASS` with
-`signoff/pending` empty (28 checks passed, six not applicable) and every own
-check passed, but the scan simulation failed, because its script counted
-the 54 spare flops as scan flops that the chains should hold. With the
-script fixed (`a7c66af`) the simulation passes on run 14's final netlist.
-`make release-check` on the same build passed the sign-off command's release
-bars (`SIGNOFF PASS`, 29 checks passed). SRAM power and timing
-rest on the abstract, typical-only model and are estimates.
+`signoff/pending` empty (28 checks passed, six not applicable), every own
+check passed and the scan simulation passed. `make release-check` on the
+same build passed the sign-off command's release bars (`SIGNOFF PASS`, 29
+checks passed). Run 16 rebuilt run 14's layout exactly (the same stage
+reports, final netlist and DEF), so the detail in `runs/14-release-1.1.rst`
+holds for it. SRAM power and timing rest on the abstract, typical-only
+model and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Payload rate, slower lane | at least 3,020 Mb/s | 3,022.06 Mb/s | bench `+test=workload` (FIGURE `payload_mbps`) |
 | Bench, twelve runs, RTL and netlists | all pass | all pass on RTL, synthesized and final netlists | `signoff` bench, gatesim |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` mutants |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; of the four survivors, 106 is killed and 0, 102 and 107 are proved equivalent | `signoff` mutants, `make mutant-checks` |
 | Coverage | 90% lines and branches | 100% and 100% | `signoff` coverage |
 | Cells | about 48,000 (ceiling 96,000) | 47,496 synthesized, 49,297 placed (taps aside), 702 of them spares | `signoff` size, placement |
 | Outline | at most 23,330 um2 | 186.192 x 125.28 um, 23,326.1 um2 | `signoff` goals |
@@ -54,24 +54,18 @@ Against release 1.0 (run 13) the spares and the revision field cost 82.5
 um2 of cell area (utilization 57.51% to 57.88%), 0.14 mW at full load at SS
 and 8.8 ps of setup slack. Hold slack rose by 2.0 ps and the worst clock-pin
 slew fell from 48.3 to 26.7 ps, because each SRAM is now clocked from a
-buffer of its own (`runs/14-release-1.1.rst`).
+buffer of its own (`runs/14-release-1.1.rst`, whose layout run 16 rebuilt).
 
 ## Status
 
-Signed off: release 1.0 of `pollux_thp`, at commit `7f83eef` (run 13).
-
-Release 1.1 (release 1.0 with spare-cell islands and a metal revision field)
-is built, and its layout passed the sign-off command in run 14, but it is
-not yet signed off: run 14's `make signoff` failed in the project's scan
-simulation script, fixed after the run, and no clean run has been made at
-the fixed commit. The layout, flow and RTL of that commit are those of run
-14; only the script changed. The RTL and the outline are frozen
-(`doc/plan.rst`).
+Signed off: release 1.1 of `pollux_thp`, at commit `c22ba17` (run 16), and
+release 1.0, at commit `7f83eef` (run 13). The RTL and the outline are
+frozen (`doc/plan.rst`).
 
 CI runs `make ci`, which includes coverage, the mutant checks and the spare
-check with its planted faults; it passed on a clean clone with an empty HOME
-at `c846d35` (28 min 52 s at 4 threads, beside run 14) and at `e34952f`
-(15 min 0 s at 8 threads), after which only this README changed.
+check with its planted faults; it passed on a clean clone with an empty
+HOME at `b681966` (17 min 59 s at 4 threads, beside run 16), after which
+only the run records and this README changed.
 
 Closed: the specification and interface (`doc/`), the review table for both
 reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 with the
@@ -79,30 +73,24 @@ metal revision field, the testbench with every timing figure stated in the
 interface, the constraints of both modes, the flow from synthesis through
 scan, spares, clock tree, routing, the ECO stage, fill, GDS and the hand-off
 views with their notes (`doc/integration.rst`), the clean sign-offs of runs
-11 and 13, release 1.0, and the clean run of the release 1.1 candidate
-(run 14), which passed everything but the scan simulation script's count.
+11, 13 and 16, releases 1.0 and 1.1, and the four mutants that survive the
+port-level bench (`runs/15-mutant-survivors.rst`, `runs/17-mutant-102.rst`).
 
-Open:
-
-- Release 1.1: one clean `make RECORD=1 signoff` from a fresh clone at a
-  commit at or after `a7c66af`, then `make release-check`, to be run early
-  in a session (about 2 hours). Run 14 shows what it should give.
-- Mutant 102 (no clear of lane 1's units at wake) survives the sign-off
-  bench and has no test and no complete proof. `make mutant-checks` proves
-  the lane control, mapper and precoder steps of its equivalence; the
-  framer, encoder and interleaver steps are not proved
-  (`runs/15-mutant-survivors.rst`).
+Open: nothing. `signoff/pending` is empty.
 
 Known limits, none of them a check that failed:
 
 - Mutants 0 and 107 (SRAM wrapper) are proved equivalent on an interleaver
   miter that takes four of the interleaver's own input checks as
-  assumptions; those hold in the bench's simulations but are not proved for
-  the whole block. Mutant 106 is killed by a register-block testbench with
-  skewed bits, and mutant 12 by `make lane-clock`; both survive the
-  port-level bench in zero-delay simulation.
+  assumptions, and run 17 proves those checks on a lane harness. Mutant
+  102's proof (run 17) and those checks assume `scan_en` at 0 and a core
+  reset of two samples or more (the interface asks for eight cycles), and
+  were run on lane 1's wiring only. Mutant 106 is killed by a
+  register-block testbench with skewed bits, and mutant 12 by
+  `make lane-clock`; both survive the port-level bench in zero-delay
+  simulation.
 - The spare check counts loop cells that legalization set beside an island
-  (none in run 14) but holds only that none lies inside one. The register
+  (none in runs 14 and 16) but holds only that none lies inside one. The register
   block's hold buffers outside its fence are held to the general 24 um
   reach, not the fence's 12 um.
 - `make lane-clock` judges each sleep from 4 cycles after it starts, derived
@@ -121,19 +109,20 @@ Known limits, none of them a check that failed:
 
 ## Releases
 
-Release 1.0 is commit `7f83eef`, signed off by run 13
-(`runs/13-release.rst`): `make RECORD=1 signoff` from a fresh clone at that
-commit gave `SIGNOFF PASS` with `signoff/pending` empty, `own-checks: PASS`
-and `scan-sim: PASS`, and `make release-check` on the same build gave
-`SIGNOFF PASS` with the release bars. The hand-off is what `make views`
-writes at that commit, with the integration notes in `doc/integration.rst`.
-Commits after `7f83eef` are not part of release 1.0.
+Release 1.1 is commit `c22ba17`, signed off by run 16
+(`runs/16-release-1.1.rst`): `make RECORD=1 signoff` from a fresh clone at
+that commit gave `SIGNOFF PASS` with `signoff/pending` empty,
+`own-checks: PASS` and `scan-sim: PASS`, and `make release-check` on the
+same build gave `SIGNOFF PASS` with the release bars. It is release 1.0
+with 27 spare-cell islands (702 cells, 80.3 um2) and a metal revision field
+(`REVISION` at 0x001C, reading 0x0) in the base layers (`doc/plan.rst`,
+Spare cells), so that a later fix can be made in metal alone. The hand-off
+is what `make views` writes at that commit. Later commits add the proofs of
+run 17 to `make mutant-checks`, and records. They change no RTL or flow.
 
-Release 1.1 is not declared yet. It adds 27 spare-cell islands (702 cells,
-80.3 um2) and a metal revision field (`REVISION` at 0x001C, reading 0x0) in
-the base layers (`doc/plan.rst`, Spare cells), so that a later fix can be
-made in metal alone. Its candidate is `a7c66af` or a later commit that
-changes no RTL, flow or check, once a clean run there passes.
+Release 1.0 is commit `7f83eef`, signed off by run 13
+(`runs/13-release.rst`) in the same way. Commits after `7f83eef` are not
+part of release 1.0.
 
 ## Using the repository
 
@@ -149,7 +138,8 @@ changes no RTL, flow or check, once a clean run there passes.
 | `make paths`, `make power-figures`, `make picture` | the worst paths by class, the power by group at SS and TT, and the layout pictures in `doc/` |
 
 The flow needs these installed tools: `signoff` (the project's sign-off
-command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+command), Yosys with `read_slang`, SymbiYosys with Yices (the mutant
+checks), OpenROAD, Verilator, Icarus Verilog,
 KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`. `build/` should be a link to a folder outside the checkout.
 
