@@ -44,6 +44,7 @@ Run                         Claim                                               
                             core out of reset, and every check of the interleaver, lane
                             control and mapper holds
 ``wake_drain``              the same on the design as it is                                   3      4 s
+``wake_drain_lane0``        the mutant's lane 0, on request bits [1:0]                        3      4 s
 ``wake_drain_encoder``      the remainder is 0 at position 0                                  2      1 s
 ``wake_drain_framer``       the bit buffer is 0 above its fill level                          2      1 s
 ``wake_idle_miter``         idle units from P match cleared units at every edge after the     3      41 s
@@ -156,7 +157,9 @@ differences and fails.
 What was not done
 -----------------
 
-The lane proofs were run on lane 1's wiring. Lane 0 is the same module
-wiring with request bits [1:0]; one uncommitted run of ``wake_drain`` on it
-passed. No proof covers scan mode, and none includes the precoder, which
-rests on run 15's proofs.
+``wake_drain`` runs on lane 1's wiring, and ``wake_drain_lane0`` runs the
+same harness on lane 0's request bits ([1:0]) on the mutant, with the busy
+fault refuted there too (both added at ``08ace06`` and after, 37 proofs and
+4 testbench runs in 140 s). The other runs take no lane wiring. No proof
+covers scan mode, and none includes the precoder, which rests on run 15's
+proofs.

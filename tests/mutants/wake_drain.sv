@@ -1,6 +1,8 @@
 // Lane idle at wake
 
-module wake_drain (
+module wake_drain #(
+  parameter int LANE = 1
+) (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic [3:0]  request_pins,
@@ -75,11 +77,11 @@ module wake_drain (
     .q     (request_sync)
   );
 
-  // Lane 1 on the core clock
+  // Lane control on the core clock
   thp_lane_ctrl control (
     .clk              (clk),
     .reset            (core_reset),
-    .request          (request_sync[3:2]),
+    .request          (request_sync[2*LANE +: 2]),
     .pending_valid    (pending_valid),
     .framer_busy      (framer_busy),
     .encoder_busy     (encoder_busy),
@@ -341,9 +343,9 @@ module wake_drain (
       assert (!gate_enable | (count >= DECISION) | (block_mode == state));
       assert (!start_read | (gate_enable & (count == DECISION) & block_data));
       assert (!accept | (gate_enable & (state == ACTIVE) & ((count < DECISION) | (block_mode == ACTIVE))));
-      assert (!accept | (request_last[3:2] == ACTIVE));
+      assert (!accept | (request_last[2*LANE +: 2] == ACTIVE));
       if (gate_enable & (state == ACTIVE) & (count != '0) & (count < DECISION))
-        assert (accept == (request_last[3:2] == ACTIVE));
+        assert (accept == (request_last[2*LANE +: 2] == ACTIVE));
 
       // Hold a new request for two cycles
       assert ((request_sync == request_last) | (request_crossing.previous == request_sync));

@@ -84,15 +84,14 @@ Known limits, none of them a check that failed:
   miter that takes four of the interleaver's own input checks as
   assumptions, and run 17 proves those checks on a lane harness. Mutant
   102's proof (run 17) and those checks assume `scan_en` at 0 and a core
-  reset of two samples or more (the interface asks for eight cycles), and
-  were run on lane 1's wiring only. Mutant 106 is killed by a
-  register-block testbench with skewed bits, and mutant 12 by
-  `make lane-clock`; both survive the port-level bench in zero-delay
+  reset of two samples or more (the interface asks for eight cycles). Mutant
+  106 is killed by a register-block testbench with skewed bits, and mutant
+  12 by `make lane-clock`; both survive the port-level bench in zero-delay
   simulation.
 - The spare check counts loop cells that legalization set beside an island
-  (none in runs 14 and 16) but holds only that none lies inside one. The register
-  block's hold buffers outside its fence are held to the general 24 um
-  reach, not the fence's 12 um.
+  (none in runs 14 and 16) but holds only that none lies inside one. The
+  register block's hold buffers outside its fence are held to the general 24
+  um reach, not the fence's 12 um.
 - `make lane-clock` judges each sleep from 4 cycles after it starts, derived
   from lane control. A sleep after a cancelled wake or a scan shift is not
   judged until the next visible start, and the netlist run has no cell
