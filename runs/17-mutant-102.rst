@@ -159,7 +159,8 @@ What was not done
 
 ``wake_drain`` runs on lane 1's wiring, and ``wake_drain_lane0`` runs the
 same harness on lane 0's request bits ([1:0]) on the mutant, with the busy
-fault refuted there too (both added at ``08ace06`` and after, 37 proofs and
-4 testbench runs in 140 s). The other runs take no lane wiring. No proof
+fault refuted there too. Both were added at ``0ec92d1``, where the whole
+check gave 37 proofs and 4 testbench runs in 140 s. The other runs take no
+lane wiring. No proof
 covers scan mode, and none includes the precoder, which rests on run 15's
 proofs.
