@@ -89,6 +89,23 @@ def say(message):
     print(f"mutant_checks: {message}", flush=True)
 
 
+def end_session(session):
+    # End what is left in the run's session
+    # sby can leave a solver of a cancelled task behind in a process group of its own.
+    for entry in Path("/proc").iterdir():
+        if not entry.name.isdigit():
+            continue
+        try:
+            fields = (entry / "stat").read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        if int(fields[3]) == session:
+            try:
+                os.kill(int(entry.name), signal.SIGKILL)
+            except OSError:
+                pass
+
+
 def run_logged(command, log_path, timeout, cwd):
     # Run in a session of its own, so a time-out also stops the solvers
     with open(log_path, "w") as log:
@@ -96,9 +113,11 @@ def run_logged(command, log_path, timeout, cwd):
         try:
             return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
+            end_session(process.pid)
             process.wait()
             raise CheckError(f"{command[0]} ran past {timeout} s, see {log_path}") from None
+        finally:
+            end_session(process.pid)
 
 
 def patched_copy(patch, work, folder="rtl_copy"):
