@@ -64,9 +64,10 @@ frozen (`doc/plan.rst`).
 
 CI runs `make ci`, which includes coverage, the mutant checks and the spare
 check with its planted faults; it passed on a clean clone with an empty
-HOME at `b681966` (17 min 59 s at 4 threads, beside run 16) and at
-`a4cf400` (18 min 1 s at 8 threads, with the lane 0 wake proof), after
-which only this README changed.
+HOME at `b681966` (17 min 59 s at 4 threads, beside run 16), at
+`a4cf400` (18 min 1 s at 8 threads, with the lane 0 wake proof) and at
+`eeec25a` (19 min 33 s at 8 threads), after which only this README
+changed.
 
 Closed: the specification and interface (`doc/`), the review table for both
 reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 with the
