@@ -61,6 +61,10 @@ $(STAMPS)/final.md5: $(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) FORCE
 $(STAMPS)/gds.md5: $(BUILD_DIR)/final.odb flow/stream.py FORCE
 	$(stamp)
 
+# The stage rules, left out where FINAL_BUILT names a database made
+# elsewhere (an ECO's), so that the views and checks take it as it is
+ifndef FINAL_BUILT
+
 # Synthesis
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.md5
 	@mkdir -p $(LOGS)
@@ -117,6 +121,8 @@ $(BUILD_DIR)/final.odb: $(STAMPS)/final.md5
 $(BUILD_DIR)/final.gds: $(STAMPS)/gds.md5
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(BUILD_DIR)/final.def $@ 2>&1 | tee $(LOGS)/stream.log
+
+endif
 
 # Hand-off views of the final database
 # make -j runs the model sessions side by side.
@@ -343,3 +349,6 @@ power-figures:
 mutant-checks:
 	@mkdir -p $(BUILD_DIR)
 	$(PYTHON) tests/mutants/mutant_checks.py --work $(BUILD_DIR)/mutant_checks 2>&1 | tee $(BUILD_DIR)/mutant_checks.log
+
+# Metal revision 1, an ECO on the final database
+include eco/metal1.mk

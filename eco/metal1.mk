@@ -1,0 +1,59 @@
+# Metal revision 1 of release 1.1
+# The ECO takes release 1.1's final database as make builds it above and
+# changes wires and vias alone. Its sources are a copy of the frozen ones
+# with the patches of eco/ applied.
+
+METAL1_DIR ?= $(BUILD_DIR)/metal1
+METAL1_SOURCE := $(METAL1_DIR)/source
+METAL1_PATCHES := eco/metal1_rtl.patch eco/metal1_model.patch eco/metal1_bench.patch
+METAL1_STAMPS := $(METAL1_DIR)/stamps
+METAL1_LOGS := $(METAL1_DIR)/logs
+METAL1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(METAL1_DIR) FINAL_BUILT=1
+
+.PHONY: metal1-source metal1-synth metal1 metal1-views metal1-signoff metal1-release-check
+
+# Patched copy of the RTL, model and tests
+metal1-source: $(METAL1_SOURCE)/design.json
+
+$(METAL1_STAMPS)/source.md5: design.json $(RTL) $(METAL1_PATCHES) scripts/metal1_source.py \
+    $(wildcard model/*.py) $(wildcard tests/tb/*.sv) FORCE
+	@mkdir -p $(METAL1_STAMPS)
+	$(stamp)
+
+$(METAL1_SOURCE)/design.json: $(METAL1_STAMPS)/source.md5
+	$(PYTHON) scripts/metal1_source.py --out $(METAL1_SOURCE) $(METAL1_PATCHES)
+
+# Synthesis of the patched RTL, the reference of the equivalence check
+metal1-synth: $(METAL1_DIR)/synth.v
+
+$(METAL1_STAMPS)/synth.md5: $(METAL1_SOURCE)/design.json flow/synth.tcl flow/platform.tcl FORCE
+	@mkdir -p $(METAL1_STAMPS)
+	$(stamp)
+
+$(METAL1_DIR)/synth.v: $(METAL1_STAMPS)/synth.md5
+	@mkdir -p $(METAL1_LOGS)
+	TOP=$(DESIGN) RTL="$(sort $(wildcard $(METAL1_SOURCE)/rtl/*.sv))" NETLIST=$@ REPORTS=$(METAL1_DIR)/reports \
+	  yosys -q -l $(METAL1_LOGS)/synth.log -c flow/synth.tcl
+
+# The ECO on release 1.1's final database
+metal1: $(METAL1_DIR)/final.odb $(METAL1_DIR)/final.gds
+
+$(METAL1_STAMPS)/eco.md5: $(BUILD_DIR)/final.odb flow/metal1_eco.tcl $(SETUP) FORCE
+	@mkdir -p $(METAL1_STAMPS)
+	$(stamp)
+
+$(METAL1_DIR)/final.odb: $(METAL1_STAMPS)/eco.md5
+	@mkdir -p $(METAL1_LOGS)
+	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(METAL1_DIR) $(OPENROAD) flow/metal1_eco.tcl 2>&1 | tee $(METAL1_LOGS)/metal1_eco.log
+
+$(METAL1_STAMPS)/gds.md5: $(METAL1_DIR)/final.odb flow/stream.py FORCE
+	@mkdir -p $(METAL1_STAMPS)
+	$(stamp)
+
+$(METAL1_DIR)/final.gds: $(METAL1_STAMPS)/gds.md5
+	@mkdir -p $(METAL1_LOGS)
+	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(METAL1_DIR)/final.def $@ 2>&1 | tee $(METAL1_LOGS)/stream.log
+
+# Hand-off views of the stepping
+metal1-views: metal1
+	$(METAL1_MAKE) views
