@@ -23,7 +23,8 @@ if out.exists():
 out.mkdir(parents=True)
 for name in COPIED:
     shutil.copytree(ROOT / name, out / name, ignore=shutil.ignore_patterns("__pycache__"))
-print(f"metal1-source: copied {', '.join(COPIED)} to {out}")
+shutil.copy(ROOT / "design.json", out / "design.json")
+print(f"metal1-source: copied {', '.join(COPIED)} and design.json to {out}")
 
 # Apply each patch, which must apply exactly
 for patch in arguments.patches:
@@ -41,7 +42,7 @@ def moved(path):
     first = pathlib.PurePosixPath(path).parts[0]
     return str(out / path) if first in COPIED else path
 
-design = json.loads((ROOT / "design.json").read_text())
+design = json.loads((out / "design.json").read_text())
 design["files"] = [moved(path) for path in design["files"]]
 design["model"] = moved(design["model"])
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
