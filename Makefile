@@ -230,6 +230,8 @@ ci:
 	$(MAKE) spare-check spare-faults OWN_DATABASE=$(BUILD_DIR)/place.odb
 
 # Whole sign-off: the layout to GDS and the views, the command, then the project's own checks
+# Metal revision 1 is then built on the final database and signed off the
+# same way.
 # The own checks and the scan simulation run in a second make, which finds
 # the final netlist and database that the first part built. RECORD=1 writes
 # the run's figures to runs/signoff.csv.
@@ -240,8 +242,9 @@ signoff: final views
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(SIGNOFF_DIR) \
 	  $(if $(RECORD),--record) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks scan-sim || status=1; \
+	$(MAKE) --no-print-directory metal1-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: done, verdict in $(BUILD_DIR)/signoff.log"
+	echo "signoff: done, verdicts in $(BUILD_DIR)/signoff.log and $(METAL1_DIR)/signoff.log"
 
 # The release bars on the same build, after make RECORD=1 signoff
 # The command compares the figures with the record, so it runs on its own.
@@ -250,6 +253,7 @@ release-check:
 	@mkdir -p $(LOGS)
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff_release \
 	  --release 2>&1 | tee $(LOGS)/signoff_release.log
+	$(MAKE) --no-print-directory metal1-release-check
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -145,7 +145,7 @@ Address     Name                Access  Reset         Fields
 0x0014      ``LANE1_BLOCKS``    RO      0             [7:0] data blocks sent on lane 1, modulo 256
 0x0018      ``TAP_EVENTS``      RO      0             [7:0] ``DROPPED``, [15:8] ``REPLACED``,
                                                       [23:16] ``APPLIED0``, [31:24] ``APPLIED1``,
-                                                      each modulo 256
+                                                      each 8 bits, as given below
 0x001C      ``REVISION``        RO      0             [3:0] ``METAL``, the metal revision
 ==========  ==================  ======  ============  ============================================
 
@@ -155,10 +155,26 @@ state of the block at lane N's precoder input. ``LANEN_BLOCKS`` counts the
 boundaries into data blocks. ``APPLIEDN`` counts the sets that lane N has
 taken.
 
+How ``DROPPED`` and ``REPLACED`` count depends on the metal revision, which
+``REVISION.METAL`` gives:
+
+==========================  ====================================  ==========================
+``METAL``                   ``DROPPED`` and ``REPLACED``          ``APPLIED0``, ``APPLIED1``
+==========================  ====================================  ==========================
+0x0 (release 1.1)           modulo 256                            modulo 256
+0x1 (metal revision 1)      up to 255, then held until a core     modulo 256
+                            reset
+==========================  ====================================  ==========================
+
+A held count reads 0xFF. Software that polls seldom can therefore tell a
+burst of bad tap sets from a few. The applied counts keep wrapping, because
+software compares them with the sets that it sent. A core reset clears all
+four counts in either revision.
+
 ``METAL`` is set in metal rather than held in flip-flops. Each bit is driven
 by one of a tie-high and tie-low pair placed side by side, so a metal-only
-stepping can change it. Release 1.1 reads 0x0. Writes to ``REVISION`` are
-ignored.
+stepping can change it. Release 1.1 reads 0x0 and metal revision 1 reads
+0x1. Writes to ``REVISION`` are ignored.
 
 Crossings
 ~~~~~~~~~

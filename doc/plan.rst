@@ -501,7 +501,7 @@ what each costs, are these.
 ==============================================  =========================  =====  =====
 Fix                                             Clock                      Gates  Flops
 ==============================================  =========================  =====  =====
-an 8-bit counter saturates instead of wrapping  ``core_clk``, ``reg_clk``  5      0
+an 8-bit counter saturates instead of wrapping  ``core_clk``, ``reg_clk``  7      0
 a register field's reset value changed          ``reg_clk``                2      0
 a register's address decode changed             ``reg_clk``                3      0
 a control level inverted or gated               any                        1      0
@@ -510,7 +510,10 @@ an output held by an added term                 lane's gated branch        11   
 ==============================================  =========================  =====  =====
 
 The counter fix is a match on the count and a gate on its enable, in the tap
-receiver or the register block. The reset value takes an OR with the reset
+receiver or the register block. The match on an 8-bit value takes five
+gates, and the gate on the enable one more, with an inverter where synthesis
+forms the enable in both polarities. The table gave five gates for this fix
+until metal revision 1 used it, which took six and seven. The reset value takes an OR with the reset
 for each bit, and the decode takes inverters and one XOR on the compare. The
 added stage is the flip-flop and the gate that resets it. The held output
 covers ``outN_en`` and the ten ``outN_sym`` bits, with the term registered.
@@ -589,6 +592,58 @@ the unloaded outputs, the clock branch of each flip-flop, the revision pairs
 and their value against the RTL, and every spare unchanged from placement
 on. It fails on a removed, resized or swapped spare, an input tied to a rail,
 a loaded output and a revision bit moved in metal alone.
+
+Metal revision 1
+----------------
+
+Metal revision 1 is release 1.1 with one fix in metal: ``TAP_EVENTS.DROPPED``
+and ``TAP_EVENTS.REPLACED`` count up to 255 and hold there until a core
+reset, and ``REVISION.METAL`` reads 0x1 (:doc:`interface`). The RTL of the
+fix is ``eco/metal1_rtl.patch``, and ``flow/metal1_eco.tcl`` makes it on
+release 1.1's final database with spare cells alone.
+
+Synthesis put no clock gate or enable net on the counters. Each count bit's
+next state takes the enable inside its own logic, and two gates form the
+enable, one in each polarity. For ``DROPPED`` a NOR3 and an OR3 form it, and
+both take the inverted accept term (a word is valid and not discarded) on
+one pin. For ``REPLACED`` an AND4 takes the true accept term and an OR4 the
+inverted one. The enable is the accept term and terms that do not depend on
+it, so the fix gates the accept term at those pins. Every other input of
+these gates is independent of the accept term, and their outputs reach the
+counter's own bits alone. The ECO finds both by query and stops otherwise.
+
+The stop value 255 is 8'h80 in Gray code. Its match takes the inverted
+outputs of the count flip-flops: a NAND3 on bits 6 to 4, a NAND2 on bits 3
+and 2 and one on bits 1 and 0, a NOR3 of the three for bits 6 to 0 low, and
+a NAND2 of that with bit 7 for "not full". A NAND2 of the true accept term
+and "not full" then replaces the inverted accept term, and for ``REPLACED``
+an inverter of it replaces the true one.
+
+Synthesis placed the count flip-flops beside the register block's
+synchronizers, 45 to 60 um from the gates that form the enables, so the
+matches come from the islands nearest the count bits and the gates on the
+enables from the island nearest the forming gates. One island holds one
+NAND3, one NOR3 and three NAND2, which is one match, so no island serves
+both counters.
+
+=========  ========================  ==========================================  ========
+Counter    Island                    Spares                                      Distance
+=========  ========================  ==========================================  ========
+DROPPED    ``spare_grid_5_3``        NAND3, three NAND2, NOR3 (match)            4.1 um
+REPLACED   ``spare_registers_west``  NAND3, three NAND2, NOR3 (match)            13.6 um
+DROPPED    ``spare_grid_4_2``        NAND2 (gate on the accept term)             14.6 um
+REPLACED   ``spare_grid_4_2``        NAND2 and INVx1 (gate on the accept term)   12.9 um
+=========  ========================  ==========================================  ========
+
+The fix uses 13 of the 702 spare gates, and no flip-flop. Revision bit 0
+moves its one load from its tie-low to its tie-high cell. The ECO routes 39
+nets again, on M1 to M5 and V1 to V4 as the spare plan expects: the 13 new
+nets of the spare outputs, the 16 count-bit nets that feed the matches, the
+two nets of the accept term, the six tie-low nets that lose spare inputs and
+the two nets of revision bit 0. No cell is added, removed, moved or resized,
+fill included. The sign-off configuration ``pollux_thp_metal1`` holds the
+stepping to release 1.1's database with its frozen check, and its spare
+check to the list ``eco/metal1_spares.txt``.
 
 RTL freeze
 ----------

@@ -9,6 +9,7 @@ METAL1_PATCHES := eco/metal1_rtl.patch eco/metal1_model.patch eco/metal1_bench.p
 METAL1_STAMPS := $(METAL1_DIR)/stamps
 METAL1_LOGS := $(METAL1_DIR)/logs
 METAL1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(METAL1_DIR) FINAL_BUILT=1
+METAL1_CHECK_VARIABLES ?= SPARE_REFERENCE=$(BUILD_DIR)/place.odb
 
 .PHONY: metal1-source metal1-synth metal1 metal1-views metal1-signoff metal1-release-check
 
@@ -45,6 +46,14 @@ $(METAL1_STAMPS)/eco.md5: $(BUILD_DIR)/final.odb flow/metal1_eco.tcl $(SETUP) FO
 $(METAL1_DIR)/final.odb: $(METAL1_STAMPS)/eco.md5
 	@mkdir -p $(METAL1_LOGS)
 	BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(METAL1_DIR) $(OPENROAD) flow/metal1_eco.tcl 2>&1 | tee $(METAL1_LOGS)/metal1_eco.log
+	$(PYTHON) scripts/metal1_nets.py $(BUILD_DIR)/final.def $(METAL1_DIR)/final.def \
+	  --list $(METAL1_DIR)/reports/metal1_rerouted.txt 2>&1 | tee $(METAL1_LOGS)/metal1_nets.log
+
+# Picture of the nets that the ECO routed again (generated, committed)
+.PHONY: metal1-picture
+metal1-picture: $(METAL1_DIR)/final.odb
+	$(OPENROAD) -python flow/metal1_picture.py $< $(METAL1_DIR)/reports/metal1_rerouted.txt \
+	  $(METAL1_DIR)/reports/metal1_spares.txt doc/metal1_nets.png
 
 $(METAL1_STAMPS)/gds.md5: $(METAL1_DIR)/final.odb flow/stream.py FORCE
 	@mkdir -p $(METAL1_STAMPS)
@@ -55,5 +64,20 @@ $(METAL1_DIR)/final.gds: $(METAL1_STAMPS)/gds.md5
 	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(METAL1_DIR)/final.def $@ 2>&1 | tee $(METAL1_LOGS)/stream.log
 
 # Hand-off views of the stepping
-metal1-views: metal1
+metal1-views: metal1 metal1-synth
 	$(METAL1_MAKE) views
+
+# Sign-off of the stepping: the command, then the project's own checks
+metal1-signoff: metal1-views metal1-synth metal1-source
+	@status=0; \
+	signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) -j $(NUM_CORES) \
+	  --out $(METAL1_DIR)/signoff $(if $(RECORD),--record) 2>&1 | tee $(METAL1_DIR)/signoff.log || status=1; \
+	$(METAL1_MAKE) $(METAL1_CHECK_VARIABLES) own-checks scan-sim || status=1; \
+	if [ $$status -ne 0 ]; then echo "metal1-signoff: FAIL"; exit 1; fi; \
+	echo "metal1-signoff: done, verdict in $(METAL1_DIR)/signoff.log"
+
+# The release bars of the stepping, after make RECORD=1 signoff
+metal1-release-check:
+	@mkdir -p $(METAL1_LOGS)
+	signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) -j $(NUM_CORES) \
+	  --out $(METAL1_DIR)/signoff_release --release 2>&1 | tee $(METAL1_LOGS)/signoff_release.log

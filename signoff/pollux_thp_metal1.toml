@@ -13,11 +13,35 @@ odb = "$build/final.odb"
 gds = "$build/final.gds"
 
 # Metal revision 1 changes wires and vias alone
+# A fix may change M1 to M5 and V1 to V4, the layers of a typical fix in the
+# spare plan. The check holds the layers that it names unchanged, so these
+# are every other layer of the kit above the cells.
 [frozen]
 start = "$base/final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "metal revision 1 connects spare cells and moves a revision bit in metal alone"
+
+# The ECO's own targets
+# Nets routed again, as the ECO plan counts them: one new net on each of the
+# 13 spare outputs, the 16 count-bit nets that feed the matches, the two
+# accept-term nets, the six tie-low nets that lose spare inputs and the two
+# nets of revision bit 0.
+[[goal]]
+figure = "nets_rerouted"
+max = 39
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"
