@@ -81,3 +81,10 @@ metal1-release-check:
 	@mkdir -p $(METAL1_LOGS)
 	signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) -j $(NUM_CORES) \
 	  --out $(METAL1_DIR)/signoff_release --release 2>&1 | tee $(METAL1_LOGS)/signoff_release.log
+
+# The stepping's testbench on the patched RTL, as CI runs it
+.PHONY: metal1-bench
+metal1-bench: metal1-source
+	$(PYTHON) $(METAL1_SOURCE)/model/test_model.py
+	signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) \
+	  --only lock,design,bench --out $(METAL1_DIR)/signoff_function
