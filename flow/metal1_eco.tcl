@@ -518,6 +518,22 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 puts "metal1: [llength $relaxed] clock rule spacings on M1 and M2 relaxed for routing"
+
+# Keep a copy of every other net's wires
+# The router writes back each net that it has read. It loses the taper
+# marks of the clock nets' pin segments on the way, though the shapes stay
+# as they were, so those nets get their own wires back after routing.
+set kept [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append $wire
+  dict set kept [$net getName] $copy
+}
+puts "metal1: wires of [dict size $kept] other nets kept"
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/metal1_drc.rpt -drc_report_iter_step 1 -droute_end_iter 12 \
   -save_guide_updates -verbose 1
@@ -528,6 +544,53 @@ foreach entry $relaxed {
   $layer_rule setSpacing $spacing
 }
 puts "metal1: [llength $relaxed] clock rule spacings put back"
+
+# Give each other net its own wires back
+# A net whose shapes the router changed keeps the router's wires and is
+# listed, and the frozen check counts it.
+proc wire_code {wire} {
+  set code {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend code [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $code
+}
+
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [$shape getTechLayer]
+      lappend shapes [list [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+        [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
+set restored 0
+set changed_nets {}
+dict for {name copy} $kept {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [wire_code $wire] eq [wire_code $copy]} {
+    odb::dbWire_destroy $copy
+  } elseif {$wire ne "NULL" && [wire_shapes $wire] eq [wire_shapes $copy]} {
+    odb::dbWire_destroy $wire
+    $copy attach $net
+    incr restored
+  } else {
+    odb::dbWire_destroy $copy
+    lappend changed_nets $name
+    puts "metal1: $name routed again by the router"
+  }
+}
+puts "metal1: $restored nets given back their own wires, [llength $changed_nets] other nets routed again"
 if {$markers > 0} {
   error "metal1: $markers routing violations remain"
 }
