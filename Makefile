@@ -231,8 +231,9 @@ ci:
 	$(MAKE) spare-check spare-faults OWN_DATABASE=$(BUILD_DIR)/place.odb
 
 # Whole sign-off: the layout to GDS and the views, the command, then the project's own checks
-# Metal revision 1 is then built on the final database and signed off the
-# same way.
+# Metal revision 1 is built on the final database and signed off the same
+# way, beside release 1.1's checks. The two record runs take a lock, because
+# both write runs/signoff.csv.
 # The own checks and the scan simulation run in a second make, which finds
 # the final netlist and database that the first part built. RECORD=1 writes
 # the run's figures to runs/signoff.csv.
@@ -240,10 +241,13 @@ SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 
 signoff: final views
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(SIGNOFF_DIR) \
-	  $(if $(RECORD),--record) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	echo "signoff: metal revision 1 builds beside, log in $(BUILD_DIR)/metal1_signoff.log"; \
+	$(MAKE) --no-print-directory metal1-signoff > $(BUILD_DIR)/metal1_signoff.log 2>&1 & stepping=$$!; \
+	flock $(BUILD_DIR)/record.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) \
+	  --out $(SIGNOFF_DIR) $(if $(RECORD),--record) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory own-checks scan-sim || status=1; \
-	$(MAKE) --no-print-directory metal1-signoff || status=1; \
+	wait $$stepping || { status=1; echo "signoff: metal revision 1 failed"; }; \
+	tail -n 60 $(BUILD_DIR)/metal1_signoff.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
 	echo "signoff: done, verdicts in $(BUILD_DIR)/signoff.log and $(METAL1_DIR)/signoff.log"
 
@@ -252,9 +256,13 @@ signoff: final views
 .PHONY: release-check
 release-check:
 	@mkdir -p $(LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory metal1-release-check > $(LOGS)/metal1_release_check.log 2>&1 & stepping=$$!; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff_release \
-	  --release 2>&1 | tee $(LOGS)/signoff_release.log
-	$(MAKE) --no-print-directory metal1-release-check
+	  --release 2>&1 | tee $(LOGS)/signoff_release.log || status=1; \
+	wait $$stepping || status=1; \
+	tail -n 40 $(LOGS)/metal1_release_check.log; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -70,8 +70,8 @@ metal1-views: metal1 metal1-synth
 # Sign-off of the stepping: the command, then the project's own checks
 metal1-signoff: metal1-views metal1-synth metal1-source
 	@status=0; \
-	signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) -j $(NUM_CORES) \
-	  --out $(METAL1_DIR)/signoff $(if $(RECORD),--record) 2>&1 | tee $(METAL1_DIR)/signoff.log || status=1; \
+	flock $(BUILD_DIR)/record.lock signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) \
+	  -j $(NUM_CORES) --out $(METAL1_DIR)/signoff $(if $(RECORD),--record) 2>&1 | tee $(METAL1_DIR)/signoff.log || status=1; \
 	$(METAL1_MAKE) $(METAL1_CHECK_VARIABLES) own-checks scan-sim || status=1; \
 	if [ $$status -ne 0 ]; then echo "metal1-signoff: FAIL"; exit 1; fi; \
 	echo "metal1-signoff: done, verdict in $(METAL1_DIR)/signoff.log"
