@@ -268,12 +268,16 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # Scan shift simulation of the latest netlist
+# The chain lengths come from the stitch reports of the build that placed
+# the netlist, which for a metal stepping is BASE_DIR.
 SCAN_NETLIST ?= $(if $(wildcard $(BUILD_DIR)/final.v),$(BUILD_DIR)/final.v,$(BUILD_DIR)/place.v)
+SCAN_REPORTS ?= $(if $(BASE_DIR),$(BASE_DIR)/reports)
 
 .PHONY: scan-sim
 scan-sim: $(filter %/place.v,$(SCAN_NETLIST))
 	@mkdir -p $(LOGS)
-	$(PYTHON) tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --work $(BUILD_DIR)/scan_sim 2>&1 | tee $(LOGS)/scan_sim.log
+	$(PYTHON) tests/scan/run_scan_sim.py --netlist $(SCAN_NETLIST) --work $(BUILD_DIR)/scan_sim \
+	  $(if $(SCAN_REPORTS),--stitch-reports $(SCAN_REPORTS)) 2>&1 | tee $(LOGS)/scan_sim.log
 
 $(STAMPS)/place_netlist.md5: $(BUILD_DIR)/place.odb FORCE
 	$(stamp)
@@ -285,14 +289,18 @@ $(BUILD_DIR)/place.v: $(STAMPS)/place_netlist.md5
 
 # Project's own sign-off checks
 # Each reads what the build has made and builds nothing. The netlist and
-# databases move to the final layout once it exists.
+# databases move to the final layout once it exists. A metal stepping's
+# checks read its patched copy of the sources in SOURCE_DIR, and take what
+# only the base layout has from BASE_DIR, the build folder of that layout.
 OWN_DIR ?= $(BUILD_DIR)/own_checks
+SOURCE_DIR ?=
+BASE_DIR ?=
 VT_NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(BUILD_DIR)/synth.v)
 OWN_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/place.odb)
 CLOCK_DATABASE ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/cts.odb)
 OWN_CHECKS := reset-check vt-mix loop-slack clock-tree idle-power lane-clock spare-check mutant-checks
 
-export OWN_DIR
+export OWN_DIR SOURCE_DIR
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -328,7 +336,7 @@ idle-power:
 	DATABASE=$(OWN_DATABASE) $(PYTHON) scripts/idle_power.py 2>&1 | tee $(OWN_DIR)/idle_power.log
 
 # Spare islands and the metal revision, held to the plan and to the placed database
-SPARE_REFERENCE ?= $(BUILD_DIR)/place.odb
+SPARE_REFERENCE ?= $(or $(BASE_DIR),$(BUILD_DIR))/place.odb
 
 .PHONY: spare-check spare-faults
 spare-check:

@@ -12,6 +12,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+SOURCE = (ROOT / (os.environ.get("SOURCE_DIR") or ".")).resolve()
 sys.path.insert(0, str(ROOT / "tests" / "scan"))
 from run_scan_sim import cell_counts, write_cell_models  # noqa: E402
 
@@ -48,10 +49,10 @@ def netlist_cells(netlist):
 
 
 def build_bench(netlist, out_dir):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((SOURCE / "design.json").read_text())
     models = [ROOT / name for macro in design["macros"] for name in macro["model"]]
     bench = [ROOT / name for name in design["bench"]["files"]]
-    wrapper = ROOT / "tests" / "power" / "pollux_thp_power_tb.sv"
+    wrapper = SOURCE / "tests" / "power" / "pollux_thp_power_tb.sv"
     sources = models + [netlist] + bench + [wrapper]
     for source in sources:
         if not source.is_file():
@@ -108,10 +109,11 @@ def build_bench(netlist, out_dir):
 
 
 def run_bench(binary, arguments, log_path):
+    # Run in the source folder, since the bench opens its cases by paths under it
     started = time.monotonic()
     with open(log_path, "w") as log:
         try:
-            result = subprocess.run([str(binary)] + arguments, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT,
+            result = subprocess.run([str(binary)] + arguments, stdout=log, stderr=subprocess.STDOUT, cwd=SOURCE,
                                     timeout=SIMULATION_TIMEOUT_S)
         except subprocess.TimeoutExpired:
             raise CheckError(f"the bench ran past {SIMULATION_TIMEOUT_S} s, see {log_path}") from None
@@ -216,7 +218,7 @@ def fix_activity(saif, start, end):
 
 def check_clock_rate(saif, window_ns):
     """Check that the dump gives core_clk its own rate over the window."""
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((SOURCE / "design.json").read_text())
     period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
     toggles = re.search(r"^\(core_clk \(T0 \d+\).*\(TC (\d+)\)\)$", saif.read_text(), re.M)
     if not toggles:
@@ -303,6 +305,7 @@ def main():
         if not netlist.is_file():
             raise CheckError(f"missing netlist {netlist}")
         say(f"activity of {netlist}, power of {database}")
+        say(f"bench and design description from {SOURCE}")
         if database.name != "final.odb" or netlist.name != "final.v":
             say("measured on a database or netlist other than the final layout's")
         scene = power_scene()

@@ -17,12 +17,13 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+SOURCE = (ROOT / (os.environ.get("SOURCE_DIR") or ".")).resolve()
 sys.path.insert(0, str(ROOT / "tests" / "scan"))
 from run_scan_sim import cell_counts, write_cell_models  # noqa: E402
 
 TOP = "pollux_thp_lane_clock_tb"
-WRAPPER = [ROOT / "tests" / "lane_clock" / "lane_clock_probe.sv",
-           ROOT / "tests" / "lane_clock" / f"{TOP}.sv"]
+WRAPPER = [SOURCE / "tests" / "lane_clock" / "lane_clock_probe.sv",
+           SOURCE / "tests" / "lane_clock" / f"{TOP}.sv"]
 
 # Judge the regs run only
 # It puts both lanes to sleep from reset and again after a drain, and is the
@@ -297,10 +298,10 @@ def say(message):
     print(f"lane_clock: {message}", flush=True)
 
 
-def run_logged(command, log_path, timeout, what):
+def run_logged(command, log_path, timeout, what, cwd=ROOT):
     # Run in a session of its own, so a time-out also stops the compilers that make starts
     with open(log_path, "w") as log:
-        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT, start_new_session=True)
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd, start_new_session=True)
         try:
             return process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
@@ -310,7 +311,7 @@ def run_logged(command, log_path, timeout, what):
 
 
 def design_sources(rtl_dir):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((SOURCE / "design.json").read_text())
     macros = [ROOT / name for macro in design["macros"] for name in macro["model"]]
     bench = [ROOT / name for name in design["bench"]["files"]]
     rtl = [ROOT / name for name in design["files"]]
@@ -364,7 +365,7 @@ def macro_pins(design):
 
 def lane_registers(netlist, rtl, cells, work):
     # Find every register and macro behind each lane's clock gate
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((SOURCE / "design.json").read_text())
     macros = macro_pins(design)
     started = time.monotonic()
     if netlist:
@@ -549,8 +550,10 @@ def judge_run(binary, arguments, period, work, kind, judged):
     name = ",".join(argument.lstrip("+") for argument in arguments.split())
     log_path = work / f"run.{name}.log"
     started = time.monotonic()
+
+    # Run in the source folder, since the bench opens its cases by paths under it
     status = run_logged([str(binary)] + arguments.split() + [f"+period_ns={period}"], log_path,
-                        RUN_TIMEOUT_S[kind], arguments)
+                        RUN_TIMEOUT_S[kind], arguments, cwd=SOURCE)
     text = log_path.read_text(errors="replace")
     say(f"{arguments} ran in {time.monotonic() - started:.1f} s, log in {log_path}")
     # Print the lane lines, naming a register pin that ran in sleep
@@ -622,13 +625,13 @@ def main():
         if rtl_dir and not rtl_dir.is_dir():
             raise CheckError(f"missing RTL folder {rtl_dir}")
         work.mkdir(parents=True, exist_ok=True)
-        say(f"lane clocks in sleep on {netlist or rtl_dir or ROOT / 'rtl'}")
+        say(f"lane clocks in sleep on {netlist or rtl_dir or SOURCE / 'rtl'}, bench from {SOURCE}")
         binary, period = build_bench(netlist, rtl_dir, work, kind)
 
         # Run the bench and judge each lane
         runs = RUNS
         if args.all_runs:
-            runs = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+            runs = json.loads((SOURCE / "design.json").read_text())["bench"]["plusargs"]
         judged = {0: [0, 0, -1, 0], 1: [0, 0, -1, 0]}
         failed = [arguments for arguments in runs if not judge_run(binary, arguments, period, work, kind, judged)]
 

@@ -2,10 +2,11 @@
 # Four-state reset check
 set -euo pipefail
 
-rtl_dir=${RTL_DIR:-rtl}
+source_dir=${SOURCE_DIR:-.}
+rtl_dir=${RTL_DIR:-$source_dir/rtl}
 out_dir=${OUT_DIR:-build/pollux_thp/reset_check}
-bench=${RESET_BENCH:-tests/reset/pollux_thp_reset_tb.sv}
-sram_model=tests/models/fakeram_256x64.sv
+bench=${RESET_BENCH:-$source_dir/tests/reset/pollux_thp_reset_tb.sv}
+sram_model=$source_dir/tests/models/fakeram_256x64.sv
 kit_dir=$FLOW_HOME/platforms/asap7/verilog/stdcell
 kit_models=$kit_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v
 simple_models=$kit_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v

@@ -13,8 +13,9 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-HERE = ROOT / "tests" / "mutants"
-CASES = ROOT / "tests" / "cases"
+SOURCE = (ROOT / (os.environ.get("SOURCE_DIR") or ".")).resolve()
+HERE = SOURCE / "tests" / "mutants"
+CASES = SOURCE / "tests" / "cases"
 
 PROOF_TIMEOUT_S = 120
 SIM_TIMEOUT_S = 60
@@ -126,7 +127,7 @@ def patched_copy(patch, work, folder="rtl_copy"):
     if copy.exists():
         shutil.rmtree(copy)
     copy.mkdir(parents=True)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
+    shutil.copytree(SOURCE / "rtl", copy / "rtl")
     patches = [] if not patch else [patch] if isinstance(patch, str) else patch
     for each in patches:
         status = run_logged(["patch", "-d", str(copy), "-p1", "-i", str(CASES / each)], work / "patch.log", 30, ROOT)
@@ -155,8 +156,8 @@ def run_proof(name, patch, bank, expected, work):
     if staging.exists():
         shutil.rmtree(staging)
     staging.mkdir()
-    shutil.copy(ROOT / "rtl" / "thp_interleaver.sv", staging)
-    shutil.copy(ROOT / "rtl" / "thp_sram_256x64.sv", staging)
+    shutil.copy(SOURCE / "rtl" / "thp_interleaver.sv", staging)
+    shutil.copy(SOURCE / "rtl" / "thp_sram_256x64.sv", staging)
     shutil.copy(HERE / "ram_free.sv", staging)
     wrapper = (mutated / "thp_sram_256x64.sv").read_text()
     wrapper, renamed = re.subn(r"^module thp_sram_256x64\b", "module thp_sram_256x64_mutated", wrapper, flags=re.M)
@@ -253,7 +254,7 @@ def run_lane(name, patch, expected, work):
     (work / "thp_lane_ctrl_mutant.sv").write_text(control)
 
     # Build with Icarus, the macros from their simulation model
-    sources = [ROOT / "tests" / "models" / "fakeram_256x64.sv"] + [rtl / source for source in LANE_SOURCES]
+    sources = [SOURCE / "tests" / "models" / "fakeram_256x64.sv"] + [rtl / source for source in LANE_SOURCES]
     sources += [work / "thp_lane_ctrl_mutant.sv", HERE / "wake_idle_diff_tb.sv"]
     binary = work / "wake_idle_diff.vvp"
     status = run_logged(["iverilog", "-g2012", "-o", str(binary)] + [str(source) for source in sources],
@@ -318,6 +319,9 @@ def main():
         for tool in ("sby", "yosys", "yices-smt2", "patch"):
             if not shutil.which(tool):
                 raise CheckError(f"{tool} not found")
+        if not (SOURCE / "rtl").is_dir():
+            raise CheckError(f"no rtl folder in {SOURCE}")
+        say(f"design and harnesses from {SOURCE}")
 
         # Prove the interleaver equivalences
         for index, (name, patch, bank, expected) in enumerate(PROOFS):

@@ -12,6 +12,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+SOURCE = os.path.abspath(os.path.join(ROOT, os.environ.get("SOURCE_DIR") or "."))
 CHAINS = 8
 WINDOW = 512
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
@@ -89,8 +90,8 @@ def compile_bench(netlist, models, work):
         "--output-split", "20000", "--output-split-cfuncs", "2000",
         "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
         "--Mdir", build, "--top-module", "scan_tb", "-o", "scan_tb",
-        models, os.path.join(ROOT, "tests", "models", "fakeram_256x64.sv"), netlist,
-        os.path.join(HERE, "scan_tb.sv"),
+        models, os.path.join(SOURCE, "tests", "models", "fakeram_256x64.sv"), netlist,
+        os.path.join(SOURCE, "tests", "scan", "scan_tb.sv"),
     ]
     with open(os.path.join(work, "build.log"), "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
@@ -112,9 +113,9 @@ def find_chain(sent, seen):
     return None, None
 
 
-def stitch_report(netlist):
+def stitch_report(netlist, reports=None):
     lengths = {}
-    reports = os.path.join(os.path.dirname(os.path.abspath(netlist)), "reports")
+    reports = reports or os.path.join(os.path.dirname(os.path.abspath(netlist)), "reports")
     for chain in range(CHAINS):
         path = os.path.join(reports, f"scan_chain{chain}.txt")
         if os.path.exists(path):
@@ -130,13 +131,14 @@ def main():
     parser.add_argument("--offsets", default="0,2,-2",
                         help="reg_clk rising edge after core_clk's, in ns, one run each")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--stitch-reports", help="folder of the stitch reports, which must then hold all of them")
     args = parser.parse_args()
 
     # Read the netlist
     if not os.path.exists(args.netlist):
         sys.exit(f"scan-sim: FAIL, no netlist {args.netlist}")
     os.makedirs(args.work, exist_ok=True)
-    log(f"netlist {args.netlist}")
+    log(f"netlist {args.netlist}, bench from {SOURCE}")
     counts, connected = cell_counts(args.netlist)
     flops = sum(count for cell, count in counts.items() if cell.startswith("SDFH"))
 
@@ -164,7 +166,10 @@ def main():
         handle.writelines(f"{word:02x}\n" for word in pattern)
     sent = ["".join(str(word >> chain & 1) for word in pattern) for chain in range(CHAINS)]
 
-    expected = stitch_report(args.netlist)
+    expected = stitch_report(args.netlist, args.stitch_reports)
+    if args.stitch_reports and not expected:
+        log(f"FAIL, {args.stitch_reports} does not hold the stitch reports of all {CHAINS} chains")
+        return 1
     failures = []
     measured = None
     for offset in [float(value) for value in args.offsets.split(",")]:
