@@ -336,11 +336,14 @@ idle-power:
 	DATABASE=$(OWN_DATABASE) $(PYTHON) scripts/idle_power.py 2>&1 | tee $(OWN_DIR)/idle_power.log
 
 # Spare islands and the metal revision, held to the plan and to the placed database
+# SPARE_USED lists the spares that a metal stepping has connected.
 SPARE_REFERENCE ?= $(or $(BASE_DIR),$(BUILD_DIR))/place.odb
+SPARE_USED ?=
 
 .PHONY: spare-check spare-faults
 spare-check:
-	DATABASE=$(OWN_DATABASE) REFERENCE=$(SPARE_REFERENCE) scripts/run_openroad.sh spare_check scripts/spare_check.tcl
+	DATABASE=$(OWN_DATABASE) REFERENCE=$(SPARE_REFERENCE) SPARE_USED=$(SPARE_USED) \
+	  scripts/run_openroad.sh spare_check scripts/spare_check.tcl
 
 # The spare check on planted faults, each of which it must catch
 spare-faults: $(BUILD_DIR)/place.odb

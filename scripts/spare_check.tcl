@@ -7,7 +7,11 @@ source [file dirname [file normalize [info script]]]/own_setup.tcl
 
 set database [own_input DATABASE $build_dir/place.odb]
 set reference [own_input REFERENCE $build_dir/place.odb]
-set regs_source [own_input REGS_SOURCE [file dirname $flow_dir]/rtl/thp_regs.sv]
+set source_dir [file dirname $flow_dir]
+if {[info exists ::env(SOURCE_DIR)] && $::env(SOURCE_DIR) ne ""} {
+  set source_dir [file normalize $::env(SOURCE_DIR)]
+}
+set regs_source [own_input REGS_SOURCE $source_dir/rtl/thp_regs.sv]
 
 # Plan of the islands
 set island_gates {
@@ -56,6 +60,74 @@ proc miss {message} {
   }
 }
 
+# Read the spares that a metal stepping uses
+set used_file ""
+set used_listed [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set used_file [own_input SPARE_USED ""]
+  set handle [open $used_file]
+  set number 0
+  foreach line [split [read $handle] \n] {
+    incr number
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^spare_[A-Za-z0-9_]+$} $line]} {
+      own_fail "cannot read line $number of $used_file: '$line'"
+    }
+    if {[dict exists $used_listed $line]} {
+      own_fail "$used_file lists $line twice"
+    }
+    dict set used_listed $line 1
+  }
+  close $handle
+  if {![dict size $used_listed]} {
+    own_fail "$used_file lists no spare"
+  }
+  puts "$check_name: [dict size $used_listed] spares used as $used_file lists"
+}
+
+# Read the metal revision's width and value from the RTL
+set handle [open $regs_source]
+if {![regexp {thp_metal_revision\s*#\(\s*\.WIDTH\((\d+)\),\s*\.VALUE\((\d+)'h([0-9A-Fa-f]+)\)\s*\)} [read $handle] -> width bits value]} {
+  miss "cannot read the metal revision's width and value from $regs_source"
+  set width 0
+  set value 0
+}
+close $handle
+set planned_value [expr "0x$value"]
+set revision_paths [module_instances thp_metal_revision*]
+puts "$check_name: metal revision 0x$value from $regs_source"
+
+proc revision_cells {block path bit} {
+  set cells [dict create]
+  foreach kind {high low} {
+    set inst [$block findInst "$path/field_bit\\\[$bit\\\].tie_$kind"]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst "$path/field_bit\[$bit\].tie_$kind"]
+    }
+    if {$inst ne "NULL"} {
+      dict set cells $kind $inst
+    }
+  }
+  return $cells
+}
+
+proc revision_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  return $loads
+}
+
 # Read the reference placement of the spares
 proc spare_records {block} {
   set records [dict create]
@@ -80,8 +152,35 @@ proc spare_records {block} {
 puts "$check_name: reading the reference $reference"
 set reference_db [odb::dbDatabase_create]
 odb::read_db $reference_db $reference
-set reference_records [spare_records [[$reference_db getChip] getBlock]]
+set reference_block [[$reference_db getChip] getBlock]
+set reference_records [spare_records $reference_block]
 puts "$check_name: [dict size $reference_records] spare and revision cells in the reference"
+
+# Free the connections that the stepping changes from the comparison
+# A used spare's pins and the tie cells of a revision bit that the RTL moves
+# from the reference's wiring are held to the rules below instead.
+set rewired [dict create]
+foreach name [dict keys $used_listed] {
+  dict set rewired $name 1
+}
+foreach path $revision_paths {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    set cells [revision_cells $reference_block $path $bit]
+    set loaded {}
+    dict for {kind inst} $cells {
+      if {[llength [revision_loads $inst]]} {
+        lappend loaded $kind
+      }
+    }
+    set want [expr {($planned_value >> $bit) & 1 ? "high" : "low"}]
+    if {[llength $loaded] == 1 && $loaded ne $want} {
+      puts "$check_name: revision bit $bit moves from tie_$loaded in the reference to tie_$want, as the RTL gives"
+      dict for {kind inst} $cells {
+        dict set rewired [$inst getName] 1
+      }
+    }
+  }
+}
 
 puts "$check_name: reading $database"
 read_db $database
@@ -97,6 +196,9 @@ dict for {name record} $reference_records {
   }
   set now [dict get $records $name]
   foreach field {master location orientation status connections} old $record new $now {
+    if {$field eq "connections" && [dict exists $rewired $name]} {
+      continue
+    }
     if {$old ne $new} {
       miss "$name changed its $field from {$old} to {$new}"
     }
@@ -420,6 +522,8 @@ proc clock_branch {iterm} {
 # The flops are held once the clock tree is built, since the builder stops
 # on a held flop.
 set tree_built [own_clock_tree_built]
+set used_seen [dict create]
+set used_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} {
@@ -435,6 +539,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set kind [master_kind $inst]
+  set listed [dict exists $used_listed $name]
+  set used 0
+  if {$listed} {
+    dict set used_seen $name 1
+    if {[string match TIE* $kind]} {
+      miss "$used_file lists the tie cell $name"
+    }
+  }
   if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
     miss "$name is [[$inst getMaster] getName], not of the planned LVT flavour"
   }
@@ -475,7 +587,12 @@ foreach inst [$block getInsts] {
           miss "the tie-high net [$net getName] of $island is loaded"
         }
       } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-        miss "$name/$pin drives a load"
+        set used 1
+        if {!$listed} {
+          miss "$name/$pin drives a load"
+        }
+      } elseif {$listed} {
+        miss "$name/$pin drives nothing, though $used_file lists $name"
       }
       continue
     }
@@ -490,51 +607,64 @@ foreach inst [$block getInsts] {
     }
     if {$net eq "NULL"} {
       miss "$name/$pin is unconnected"
+      set used 1
       continue
     }
     if {[$net getSigType] ne "SIGNAL"} {
       miss "$name/$pin is tied to the rail [$net getName]"
+      set used 1
       continue
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [string first ${island}_tie_ [[$driver getInst] getName]] != 0 ||
         ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-      miss "$name/$pin is not on a tie-low cell of $island"
+      set used 1
+      if {!$listed} {
+        miss "$name/$pin is not on a tie-low cell of $island"
+      }
+    }
+    if {$listed} {
+      if {$driver eq "NULL" && ![llength [$net getBTerms]]} {
+        miss "$name/$pin is on [$net getName], which nothing drives"
+      } elseif {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        miss "$name/$pin is still tied to [[$driver getInst] getName], though $used_file lists $name"
+      }
+    }
+  }
+  if {$used} {
+    incr used_count
+    if {$used_file ne "" && !$listed} {
+      miss "$name is used, but $used_file does not list it"
     }
   }
 }
+dict for {name flag} $used_listed {
+  if {![dict exists $used_seen $name]} {
+    miss "$used_file lists $name, which is no spare of $database"
+  }
+}
+if {$used_file ne ""} {
+  puts "$check_name: $used_count spares used, [dict size $used_listed] listed in $used_file"
+}
 
 # Check the metal revision pairs
-set revision_value ""
-set handle [open $regs_source]
-if {![regexp {thp_metal_revision\s*#\(\s*\.WIDTH\((\d+)\),\s*\.VALUE\((\d+)'h([0-9A-Fa-f]+)\)\s*\)} [read $handle] -> width bits value]} {
-  miss "cannot read the metal revision's width and value from $regs_source"
-  set width 0
-}
-close $handle
-set revision_paths [module_instances thp_metal_revision*]
 if {[llength $revision_paths] != 1} {
   miss "expected one metal revision, found [llength $revision_paths]"
 }
 set read_value 0
-set planned_value [expr "0x$value"]
 foreach path $revision_paths {
   for {set bit 0} {$bit < $width} {incr bit} {
     set want [expr {($planned_value >> $bit) & 1}]
-    set cells [dict create]
+    set cells [revision_cells $block $path $bit]
     foreach kind {high low} {
-      set inst [$block findInst "$path/field_bit\\\[$bit\\\].tie_$kind"]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst "$path/field_bit\[$bit\].tie_$kind"]
-      }
-      if {$inst eq "NULL"} {
+      if {![dict exists $cells $kind]} {
         miss "revision bit $bit has no tie_$kind cell"
         continue
       }
+      set inst [dict get $cells $kind]
       if {![$inst isPlaced] || ![$inst isDoNotTouch]} {
         miss "revision bit $bit's tie_$kind cell is not placed and held"
       }
-      dict set cells $kind $inst
     }
     if {[dict size $cells] != 2} {
       continue
@@ -546,21 +676,10 @@ foreach path $revision_paths {
     }
     set loaded {}
     dict for {kind inst} $cells {
-      set net "NULL"
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loaded $kind
-          if {[string first registers/ [[$load getInst] getName]] != 0} {
-            miss "revision bit $bit drives [[$load getInst] getName] outside the register block"
-          }
+      foreach load [revision_loads $inst] {
+        lappend loaded $kind
+        if {[string first registers/ [[$load getInst] getName]] != 0} {
+          miss "revision bit $bit drives [[$load getInst] getName] outside the register block"
         }
       }
     }
@@ -583,4 +702,8 @@ puts [format "FIGURE spare_area_um2 %.1f" $spare_area]
 if {[llength $failures]} {
   own_fail "[llength $failures] misses"
 }
-puts "$check_name: PASS, [dict size $island_boxes] islands and $spare_count spare cells as planned, unchanged since $reference"
+set used_note ""
+if {$used_file ne ""} {
+  set used_note ", [dict size $used_listed] of them used as $used_file lists"
+}
+puts "$check_name: PASS, [dict size $island_boxes] islands and $spare_count spare cells as planned$used_note, unchanged since $reference"
