@@ -340,7 +340,7 @@ idle-power:
 SPARE_REFERENCE ?= $(or $(BASE_DIR),$(BUILD_DIR))/place.odb
 SPARE_USED ?=
 
-.PHONY: spare-check spare-faults
+.PHONY: spare-check spare-faults metal1-spare-faults
 spare-check:
 	DATABASE=$(OWN_DATABASE) REFERENCE=$(SPARE_REFERENCE) SPARE_USED=$(SPARE_USED) \
 	  scripts/run_openroad.sh spare_check scripts/spare_check.tcl
@@ -349,6 +349,15 @@ spare-check:
 spare-faults: $(BUILD_DIR)/place.odb
 	@mkdir -p $(OWN_DIR)
 	DATABASE=$(BUILD_DIR)/place.odb WORK=$(BUILD_DIR)/spare_faults scripts/spare_faults.sh 2>&1 | tee $(OWN_DIR)/spare_faults.log
+
+# The same on faults planted in metal revision 1's database
+# DATABASE names another ECO-style database to plant them in.
+metal1-spare-faults: DATABASE ?= $(METAL1_DIR)/final.odb
+metal1-spare-faults:
+	@mkdir -p $(METAL1_DIR)/own_checks
+	BUILD_DIR=$(METAL1_DIR) DATABASE=$(DATABASE) REFERENCE=$(BUILD_DIR)/place.odb SOURCE_DIR=$(METAL1_SOURCE) SPARE_USED=eco/metal1_spares.txt \
+	  FAULTS="unlisted tied revision" FAULT_SCRIPT=tests/cases/metal1_spare_faults.tcl WORK=$(METAL1_DIR)/spare_faults \
+	  scripts/spare_faults.sh 2>&1 | tee $(METAL1_DIR)/own_checks/spare_faults.log
 
 # Lane clocks in link sleep, on the final netlist once it exists, else on the RTL
 LANE_CLOCK_NETLIST ?= $(wildcard $(BUILD_DIR)/final.v)

@@ -136,6 +136,7 @@ part of release 1.0.
 | `make release-check` | after `make RECORD=1 signoff`, the sign-off command with the release bars on the same build (`--release`: every check, nothing open, figures equal to the record) |
 | `make own-checks`, `make scan-sim` | the project's own checks alone, on what the build holds |
 | `make spare-check`, `make spare-faults`, `make mutant-checks` | the spare islands and revision pairs against the plan and the placed database, the same check on six planted faults, and the checks of the mutants that the port-level bench leaves |
+| `make metal1-spare-faults` | the spare check on metal revision 1's database (`DATABASE=` names another) as it is and with three planted faults: a spare in use that `eco/metal1_spares.txt` does not list, a listed spare with an input tied again, and REVISION bit 0 left on its tie-low cell |
 | `make paths`, `make power-figures`, `make picture` | the worst paths by class, the power by group at SS and TT, and the layout pictures in `doc/` |
 
 The flow needs these installed tools: `signoff` (the project's sign-off
