@@ -9,7 +9,7 @@ METAL1_PATCHES := eco/metal1_rtl.patch eco/metal1_model.patch eco/metal1_bench.p
 METAL1_STAMPS := $(METAL1_DIR)/stamps
 METAL1_LOGS := $(METAL1_DIR)/logs
 METAL1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(METAL1_DIR) FINAL_BUILT=1
-METAL1_CHECK_VARIABLES ?= SPARE_REFERENCE=$(BUILD_DIR)/place.odb
+METAL1_CHECK_VARIABLES ?= SOURCE_DIR=$(METAL1_SOURCE) BASE_DIR=$(BUILD_DIR) SPARE_USED=eco/metal1_spares.txt
 
 .PHONY: metal1-source metal1-synth metal1 metal1-views metal1-signoff metal1-release-check
 
@@ -73,6 +73,7 @@ metal1-signoff: metal1-views metal1-synth metal1-source
 	flock $(BUILD_DIR)/record.lock signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) \
 	  -j $(NUM_CORES) --out $(METAL1_DIR)/signoff $(if $(RECORD),--record) 2>&1 | tee $(METAL1_DIR)/signoff.log || status=1; \
 	$(METAL1_MAKE) $(METAL1_CHECK_VARIABLES) own-checks scan-sim || status=1; \
+	$(MAKE) --no-print-directory metal1-spare-faults || status=1; \
 	if [ $$status -ne 0 ]; then echo "metal1-signoff: FAIL"; exit 1; fi; \
 	echo "metal1-signoff: done, verdict in $(METAL1_DIR)/signoff.log"
 

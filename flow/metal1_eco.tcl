@@ -373,7 +373,8 @@ proc take_spares {kinds x y} {
 }
 
 # Connect a spare gate's inputs to nets and its output to a new net
-# Each input leaves its tie-low net, whose wires then change too.
+# Each input leaves its tie-low net, whose wires then change too. The gate
+# and the tie net are dont_touch again afterwards, as every spare is.
 set touched_nets [dict create]
 set used_spares {}
 proc connect_spare {inst inputs name} {
@@ -387,6 +388,7 @@ proc connect_spare {inst inputs name} {
     set tie [$iterm getNet]
     $tie setDoNotTouch 0
     $iterm disconnect
+    $tie setDoNotTouch 1
     $iterm connect $net
     dict set touched_nets [$tie getName] $tie
     dict set touched_nets [$net getName] $net
@@ -397,6 +399,7 @@ proc connect_spare {inst inputs name} {
       $iterm connect $out
     }
   }
+  $inst setDoNotTouch 1
   dict set touched_nets $name $out
   lappend used_spares [$inst getName]
   return $out
