@@ -19,4 +19,4 @@ spare_registers_west_nor3x1_0
 # Gates on both accept terms, beside the gates that form the enables
 spare_grid_4_2_nand2x1_1
 spare_grid_4_2_nand2x1_2
-spare_grid_4_2_invx1_0
+spare_grid_4_2_invx1_1
