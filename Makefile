@@ -188,12 +188,13 @@ timing: $(BUILD_DIR)/final.odb
 
 # Report the worst paths of each mode by class on extracted wires
 PATHS_DATABASE ?= $(BUILD_DIR)/final.odb
+PATHS_THROUGH ?=
 
 .PHONY: paths
 paths:
 	@mkdir -p $(LOGS)
 	for mode in func shift; do \
-	  MODE=$$mode DATABASE=$(PATHS_DATABASE) $(OPENROAD) flow/paths.tcl 2>&1 \
+	  MODE=$$mode DATABASE=$(PATHS_DATABASE) THROUGH=$(PATHS_THROUGH) $(OPENROAD) flow/paths.tcl 2>&1 \
 	    | tee $(LOGS)/paths_$(basename $(notdir $(PATHS_DATABASE)))_$$mode.log || exit 1; \
 	done
 

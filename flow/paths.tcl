@@ -63,3 +63,32 @@ proc report_worst {check scene count} {
 
 report_worst setup slow 5
 report_worst hold fast 3
+
+# Report the worst paths through each cell of a list
+# A metal stepping names the spare cells that it uses.
+if {[info exists ::env(THROUGH)] && $::env(THROUGH) ne ""} {
+  set handle [open $::env(THROUGH)]
+  set names {}
+  foreach line [split [read $handle] \n] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $handle
+  foreach name $names {
+    set pin [get_pins $name/Y]
+    if {![llength $pin]} {
+      error "paths: no output pin Y on $name"
+    }
+    foreach check {setup hold} scene {slow fast} delay {max min} {
+      set path [lindex [find_timing_paths -through $pin -path_delay $delay -scenes $scene] 0]
+      if {$path eq ""} {
+        error "paths: no $check path through $name/Y"
+      }
+      puts [format "paths: %s through %s %s: %+.1f ps (%s to %s)" $stage $name $check [get_property $path slack] \
+        [string map {\\ ""} [get_full_name [get_property $path startpoint]]] \
+        [string map {\\ ""} [get_full_name [get_property $path endpoint]]]]
+    }
+  }
+}
