@@ -89,3 +89,18 @@ metal1-bench: metal1-source
 	$(PYTHON) $(METAL1_SOURCE)/model/test_model.py
 	signoff run signoff/pollux_thp_metal1.toml -D build=$(METAL1_DIR) -D base=$(BUILD_DIR) \
 	  --only lock,design,bench --out $(METAL1_DIR)/signoff_function
+
+# What the stepping's views change against release 1.1's
+.PHONY: metal1-compare-views
+metal1-compare-views:
+	@mkdir -p $(METAL1_LOGS)
+	@(status=0; \
+	for view in $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc; do \
+	  if cmp -s $(BUILD_DIR)/views/$$view $(METAL1_DIR)/views/$$view; then echo "metal1-compare-views: $$view unchanged"; \
+	  else echo "metal1-compare-views: $$view changed"; fi; \
+	done; \
+	for model in $(notdir $(VIEW_MODELS)); do \
+	  echo "metal1-compare-views: $$model"; \
+	  $(PYTHON) scripts/compare_views.py $(BUILD_DIR)/views/$$model $(METAL1_DIR)/views/$$model --report 3 || status=1; \
+	done; \
+	exit $$status) 2>&1 | tee $(METAL1_LOGS)/metal1_compare_views.log

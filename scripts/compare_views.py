@@ -80,5 +80,12 @@ moves.sort(reverse=True)
 moved = [move for move in moves if move[0] > 0]
 print(f"compare-views: {len(before)} arcs, {len(moves)} tables, {len(moved)} moved, "
       f"largest {moves[0][0]:.2f} ps" if moves else "compare-views: no tables")
+by_clock = {}
+for largest, (pin, related, kind), table in moved:
+    clock = related or f"{pin} tree"
+    count, most = by_clock.get(clock, (0, 0.0))
+    by_clock[clock] = (count + 1, max(most, largest))
+for clock, (count, most) in sorted(by_clock.items()):
+    print(f"compare-views: {clock}: {count} tables moved, largest {most:.2f} ps")
 for largest, (pin, related, kind), table in moved[:arguments.report]:
     print(f"compare-views:   {pin} from {related or '-'} {kind} {table}: {largest:.2f} ps")
