@@ -310,3 +310,41 @@ points interleaved (``signoff/pollux_thp.sources.toml``, written by
 ``make sources``). Bumps or a top-level mesh that reach the block's M9 more
 sparsely than this will raise the block's own drop, and the top level's
 budget must then shrink by the same amount.
+
+Metal revision 1
+----------------
+
+Metal revision 1 (release 1.2) is release 1.1 with one fix made in metal:
+``TAP_EVENTS.DROPPED`` and ``REPLACED`` hold at 255 and ``REVISION.METAL``
+reads 0x1 (:doc:`interface`, :doc:`plan`). Its views are written by
+``make metal1-views`` into ``build/pollux_thp/metal1/views``, with the same
+names as release 1.1's, and ``make metal1-compare-views`` compares them with
+release 1.1's.
+
+The base layers are those of release 1.1: the sign-off's frozen check finds
+no cell added, removed, moved or resized, fill included, and the ports, pin
+shapes, pin order, outline and clock tree unchanged. It also finds V0, V5 to
+V9, M6 to M9 and the pad layer unchanged. The new masks are therefore M1 to
+M5 and V1 to V4, on which the ECO routed 39 nets again. The same check with
+those layers named finds the 39 nets' changes on each of them, down to four
+nets on V4 and M5.
+
+===========  =========================================================
+View         Against release 1.1
+===========  =========================================================
+Layout       new M1 to M5 and V1 to V4, every other layer the same
+Abstract     the same file
+Netlist      13 spare gates connected by 13 new nets, revision bit 0 on
+             its tie-high cell
+Parasitics   the 39 rerouted nets and the nets that couple to them
+Timing       arcs of ``reg_clk`` moved by up to 1.24 ps at SS (0.50 ps
+             at FF), arcs of ``core_clk`` by 0.01 ps at most
+Constraints  the same files
+===========  =========================================================
+
+The arcs of ``reg_clk`` move because the match of ``REPLACED`` sits in the
+register block's west island, beside the register port's input and output
+registers. You must take the new GDS, netlist, SPEF and Liberty, and rerun
+the top-level timing, DRC and LVS on them. The floorplan, the abstract, the
+supply connections and the constraints need no change. Software that reads
+``TAP_EVENTS`` can tell the two revisions apart by ``REVISION.METAL``.
