@@ -8,7 +8,7 @@ METAL1_SOURCE := $(METAL1_DIR)/source
 METAL1_PATCHES := eco/metal1_rtl.patch eco/metal1_model.patch eco/metal1_bench.patch
 METAL1_STAMPS := $(METAL1_DIR)/stamps
 METAL1_LOGS := $(METAL1_DIR)/logs
-METAL1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(METAL1_DIR) FINAL_BUILT=1
+METAL1_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(METAL1_DIR) FINAL_BUILT=1 OWN_DIR=$(METAL1_DIR)/own_checks
 METAL1_CHECK_VARIABLES ?= SOURCE_DIR=$(METAL1_SOURCE) BASE_DIR=$(BUILD_DIR) SPARE_USED=eco/metal1_spares.txt
 
 .PHONY: metal1-source metal1-synth metal1 metal1-views metal1-signoff metal1-release-check
