@@ -50,9 +50,12 @@ $(METAL1_DIR)/final.odb: $(METAL1_STAMPS)/eco.md5
 	  --list $(METAL1_DIR)/reports/metal1_rerouted.txt 2>&1 | tee $(METAL1_LOGS)/metal1_nets.log
 
 # Picture of the nets that the ECO routed again (generated, committed)
+# The ECO lists the nets that it touched. The DEF comparison above also
+# finds 17 clock nets whose via-only pin paths the DEF writer marks
+# differently, though their wires in the database are the ECO's start's.
 .PHONY: metal1-picture
 metal1-picture: $(METAL1_DIR)/final.odb
-	$(OPENROAD) -python flow/metal1_picture.py $< $(METAL1_DIR)/reports/metal1_rerouted.txt \
+	$(OPENROAD) -python flow/metal1_picture.py $< $(METAL1_DIR)/reports/metal1_nets.txt \
 	  $(METAL1_DIR)/reports/metal1_spares.txt doc/metal1_nets.png
 
 $(METAL1_STAMPS)/gds.md5: $(METAL1_DIR)/final.odb flow/stream.py FORCE
