@@ -13,7 +13,9 @@ give the worst slack of both modes, and the router and deck violations.
 The sign-off row of ``0cc0a21`` is the trial run of the spares, whose
 clocks check failed on clock-pin slew (run 14's record). The rows of
 ``c22ba17`` (run 16) repeat those of ``c846d35`` exactly, because the flow
-rebuilt the same layout.
+rebuilt the same layout, and so do the first seven of ``88ec977`` (run 18).
+Its last two rows are metal revision 1, the ECO on that final database and
+the stepping's sign-off; the loop column there comes from the own checks.
 
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========
 Commit     TAPS    Stage       WNS, ps    TNS     Hold, ps  Overflow  Loop, ps     DRC     Cells   Cell um2  Record
@@ -70,4 +72,13 @@ c22ba17    20      groute      +165.5     0       +11.6     0         165.5/404.
 c22ba17    20      route       +197.1     0       +3.2      0         197.1/431.2  0       52,890  7,116     16
 c22ba17    20      ECO         +63.0      0       +11.8     \-        198.7/267.5  \-      52,890  7,116     16
 c22ba17    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     16
+88ec977    20      synthesis   \-         \-      \-        \-        \-           \-      47,496  6,252     18
+88ec977    20      placement   +217.4     0       -11.7     \-        217.4/441.3  \-      48,040  6,617     18
+88ec977    20      clock tree  +209.5     0       +13.4     \-        209.5/433.4  \-      52,882  7,115     18
+88ec977    20      groute      +165.5     0       +11.6     0         165.5/404.7  \-      \-      \-        18
+88ec977    20      route       +197.1     0       +3.2      0         197.1/431.2  0       52,890  7,116     18
+88ec977    20      ECO         +63.0      0       +11.8     \-        198.7/267.5  \-      52,890  7,116     18
+88ec977    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     18
+88ec977    20      metal ECO   +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     18
+88ec977    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     18
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========

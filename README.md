@@ -22,7 +22,7 @@ The figures come from run 18 (`runs/18-release-1.2.rst`): one
 build folder at 8 threads. It rebuilt release 1.1 and then made metal
 revision 1 on its final database, and signed off both. Each configuration
 gave `SIGNOFF PASS` with `signoff/pending` empty (`pollux_thp`: 28 checks
-passed and six not applicable; `pollux_thp_metal1`: 30 passed and four not
+passed and six not applicable; `pollux_thp_metal1`: 29 passed and five not
 applicable), and every own check, the scan simulation and the stepping's
 planted spare faults passed. `make release-check` on the same build passed
 the release bars of both. Run 18 rebuilt run 14's and run 16's release 1.1
@@ -38,7 +38,7 @@ estimates.
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | `signoff` coverage |
 | Cells | about 48,000 (ceiling 96,000) | 47,496 synthesized, 49,297 placed (taps aside), 702 of them spares | the same cells, 13 spares in use | `signoff` size, placement, frozen |
 | Outline | at most 23,330 um2 | 186.192 x 125.28 um, 23,326.1 um2 | the same | `signoff` goals |
-| Setup at SS, 5% OCV, both modes | met at 1.25 ns | +63.0 ps (`func`), +4,403.6 ps (`shift`) | +63.0 ps, +4,403.6 ps | `signoff` slack |
+| Setup at SS, 5% OCV, both modes | met at 1.25 ns | +63.0 ps (`func`), +4,403.6 ps (`shift`) | +63.0 ps, +4,403.9 ps | `signoff` slack |
 | Hold at FF, both modes | met | +11.8 ps | +11.8 ps | `signoff` slack |
 | Loop slack (one-tap loop, Y to D) | met, no exception | +198.7 ps, +267.5 ps at SS | the same | `make loop-slack` |
 | Port registers, `core_clk` | within 62.5 ps of the mean | 30 ps | 30 ps | `signoff` clocks |
@@ -88,8 +88,9 @@ changes are the patches in `eco/`, which make applies to a copy.
 CI runs `make ci`, which includes coverage, the mutant checks, the spare
 check with its planted faults and the stepping's testbench on the patched
 RTL; it passed on a clean clone with an empty HOME at `00e1182` (21 min 1 s
-at 4 threads, beside other runs) and at CI_COMMIT (CI_TIME), after which
-only documents and records changed.
+at 4 threads, beside other runs), at `5fa41b1` (23 min 27 s) and at
+`93e5cb2` (20 min 11 s at 4 threads, beside run 18's release checks), after
+which only documents and records changed.
 
 Closed: the specification and interface (`doc/`), the review table for both
 reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 with the
