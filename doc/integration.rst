@@ -342,9 +342,9 @@ Timing       arcs of ``reg_clk`` moved by up to 1.24 ps at SS (0.50 ps
 Constraints  the same files
 ===========  =========================================================
 
-The arcs of ``reg_clk`` move because the match of ``REPLACED`` sits in the
-register block's west island, beside the register port's input and output
-registers. You must take the new GDS, netlist, SPEF and Liberty, and rerun
+Only the arcs of ``reg_clk`` move by more than 0.01 ps. The match of
+``REPLACED`` sits in the register block's west island, beside the register
+port's input and output registers, and is the likely cause. You must take the new GDS, netlist, SPEF and Liberty, and rerun
 the top-level timing, DRC and LVS on them. The floorplan, the abstract, the
 supply connections and the constraints need no change. Software that reads
 ``TAP_EVENTS`` can tell the two revisions apart by ``REVISION.METAL``.

@@ -192,8 +192,10 @@ SS max and FF min of ``func``)::
     compare-views: core_clk: 304 tables moved, largest 0.01 ps
     compare-views: reg_clk: 272 tables moved, largest 0.50 ps
 
-The ``reg_clk`` arcs move because the match of ``REPLACED`` lies in the
-register block's west island, among the register port's registers. The
+Only the ``reg_clk`` arcs move by more than 0.01 ps. The match of
+``REPLACED`` lies in the register block's west island, among the register
+port's registers, and its wires are the likely cause; the arcs were not
+traced to single nets. The
 netlist differs by the 13 spare connections and revision bit 0, the SPEF by
 the rerouted nets and their neighbours, and the GDS on M1 to M5 and V1 to V4.
 
@@ -214,7 +216,8 @@ routing session:
 * With the rules kept on their nets and only their M1 and M2 spacing relaxed
   for the session, the router again routed clean in two passes (72 markers
   after the first), and the clock wires kept their rules, but the router
-  dropped the taper marks of their pin segments: 178 nets differed.
+  dropped the taper marks of their pin segments: the comparison of the two
+  DEFs found 178 nets changed.
 * Keeping a copy of every untouched net's wires before routing, and giving
   each net whose shapes came back equal its own wires again, left 39 nets
   changed, the plan's count. This is the stage as run.
