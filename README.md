@@ -88,7 +88,7 @@ changes are the patches in `eco/`, which make applies to a copy.
 CI runs `make ci`, which includes coverage, the mutant checks, the spare
 check with its planted faults and the stepping's testbench on the patched
 RTL; it passed on a clean clone with an empty HOME at `00e1182` (21 min 1 s
-at 4 threads, beside other runs), at `5fa41b1` (23 min 27 s) and at
+at 4 threads, beside other runs), at `5fa41b1` (23 min 27 s at 4 threads) and at
 `93e5cb2` (20 min 11 s at 4 threads, beside run 18's release checks), after
 which only documents and records changed.
 
@@ -133,7 +133,14 @@ Known limits, none of them a check that failed:
   fix changes. The frozen check holds the layers that it names unchanged,
   so the stepping's configuration names every other layer (V0, V5 to V9, M6
   to M9, pad). A copy of the configuration that named M1 to M5 and V1 to V4
-  failed, as it must, with the 39 nets' changes on each (run 18).
+  failed, as it must, with changes on each, from 4 to 39 nets a layer
+  (run 18).
+- The DEF of the stepping marks the via-only pin paths of 17 untouched
+  clock nets differently from release 1.1's DEF, though their wires in the
+  two databases are equal and the frozen check counts them unchanged; the
+  cause was not found. At run 18's commit the stepping's own checks wrote
+  their logs into release 1.1's `own_checks` folder, after release 1.1's
+  checks had ended (fixed in `66e54b0`).
 - The stepping's testbench extends the `taplink` run rather than adding a
   thirteenth, because the sign-off command takes at most twelve bench runs.
   The sign-off command drew no mutant in the saturation logic; 22 mutants
