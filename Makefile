@@ -5,7 +5,13 @@ BUILD_DIR ?= build/$(DESIGN)
 NUM_CORES ?= 8
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
-export BUILD_DIR NUM_CORES
+# Speed grade settings
+# The defaults build the 800 MHz grade. A grade's make passes its own.
+FUNC_SDC ?= flow/$(DESIGN)_func.sdc
+SYNTH_PERIOD_PS ?= 1250
+RTL_DEFINES ?=
+
+export BUILD_DIR NUM_CORES FUNC_SDC SYNTH_PERIOD_PS RTL_DEFINES
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -34,27 +40,28 @@ gds: $(BUILD_DIR)/final.gds
 STAMPS := $(BUILD_DIR)/stamps
 define stamp
 	@mkdir -p $(STAMPS)
-	@md5sum $(filter-out FORCE,$^) > $@.new
+	@{ md5sum $(filter-out FORCE,$^); $(if $(STAMP_SETTINGS),echo "settings: $(STAMP_SETTINGS)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 .PHONY: FORCE
 FORCE:
 
+$(STAMPS)/synth.md5: STAMP_SETTINGS = period $(SYNTH_PERIOD_PS) ps, defines $(RTL_DEFINES)
 $(STAMPS)/synth.md5: $(RTL) flow/synth.tcl flow/platform.tcl FORCE
 	$(stamp)
 $(STAMPS)/floorplan.md5: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
     flow/power_grid.tcl flow/scan.tcl $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/place.md5: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+$(STAMPS)/place.md5: $(BUILD_DIR)/floorplan.odb flow/place.tcl flow/stitch.tcl flow/spares.tcl $(FUNC_SDC) $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/cts.md5: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+$(STAMPS)/cts.md5: $(BUILD_DIR)/place.odb flow/cts.tcl $(FUNC_SDC) $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/groute.md5: $(BUILD_DIR)/cts.odb flow/groute.tcl flow/$(DESIGN)_func.sdc $(SETUP) FORCE
+$(STAMPS)/groute.md5: $(BUILD_DIR)/cts.odb flow/groute.tcl $(FUNC_SDC) $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/route.md5: $(BUILD_DIR)/groute.odb flow/route.tcl $(SETUP) FORCE
 	$(stamp)
-$(STAMPS)/eco.md5: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_repair.tcl flow/eco_apply.tcl $(SETUP) FORCE
+$(STAMPS)/eco.md5: $(BUILD_DIR)/route.odb flow/eco.tcl flow/eco_repair.tcl flow/eco_apply.tcl $(FUNC_SDC) $(SETUP) FORCE
 	$(stamp)
 $(STAMPS)/final.md5: $(BUILD_DIR)/eco.odb flow/finish.tcl $(SETUP) FORCE
 	$(stamp)
@@ -128,6 +135,7 @@ endif
 # make -j runs the model sessions side by side.
 VIEWS := $(BUILD_DIR)/views
 VIEW_MODES := func shift
+MODE_SDCS := $(FUNC_SDC) flow/$(DESIGN)_shift.sdc
 VIEW_CORNERS := slow fast
 VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_MODELS := $(foreach case,$(VIEW_CASES),$(VIEWS)/$(DESIGN)_$(case)_max.lib $(VIEWS)/$(DESIGN)_$(case)_min.lib)
@@ -140,7 +148,7 @@ views: $(VIEW_FILES) $(MODEL_COMPARISONS)
 	VIEW=check $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_check.log
 	$(PYTHON_EXE) scripts/check_abstract.py $(VIEWS)/$(DESIGN).lef doc/integration.rst 2>&1 | tee $(LOGS)/views_abstract.log
 
-$(STAMPS)/views.md5: $(BUILD_DIR)/final.odb flow/views.tcl $(SETUP) FORCE
+$(STAMPS)/views.md5: $(BUILD_DIR)/final.odb flow/views.tcl $(FUNC_SDC) $(SETUP) FORCE
 	$(stamp)
 
 # Abstract and parasitics
@@ -149,13 +157,12 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).spef &: $(STAMPS)/views.md5
 	VIEW=physical $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_physical.log
 
 # Constraints of one mode with the port delays resolved
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/$(DESIGN)_%.sdc
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(MODE_SDCS)
 	@mkdir -p $(LOGS)
 	VIEW=constraints MODE=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_constraints_$*.log
 
 # Max and min timing models of one mode and corner, in a session of their own
-$(VIEWS)/$(DESIGN)_%_max.lib $(VIEWS)/$(DESIGN)_%_min.lib: $(VIEWS)/$(DESIGN).spef flow/port_clocks.tcl \
-    $(addprefix flow/$(DESIGN)_,$(addsuffix .sdc,$(VIEW_MODES)))
+$(VIEWS)/$(DESIGN)_%_max.lib $(VIEWS)/$(DESIGN)_%_min.lib: $(VIEWS)/$(DESIGN).spef flow/port_clocks.tcl $(MODE_SDCS)
 	@mkdir -p $(LOGS)
 	VIEW=model MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_$*.log
@@ -386,3 +393,6 @@ mutant-checks:
 
 # Metal revision 1, an ECO on the final database
 include eco/metal1.mk
+
+# The 1 GHz speed grade
+include grade/1ghz.mk

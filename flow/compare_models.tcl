@@ -71,7 +71,7 @@ if {$step eq "reference"} {
   read_liberty $sram_lib
   read_db $::env(BUILD_DIR)/final.odb
   set ::clock_tree_built 1
-  read_core_constraints $flow_dir/${design}_$mode.sdc
+  read_core_constraints [constraints_file $mode]
   free_clock_gates
   set_propagated_clock [all_clocks]
 
@@ -157,7 +157,7 @@ if {$step eq "compare"} {
 
   # Take the clocks, uncertainty and case analysis of the mode
   set kept 0
-  foreach line [split [read [set handle [open $flow_dir/${design}_$mode.sdc]]] \n] {
+  foreach line [split [read [set handle [open [constraints_file $mode]]]] \n] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_case_analysis)\s} $line]} {
       if {[string index $line end] eq "\\"} {
         error "continued line in the $mode constraints: $line"

@@ -43,3 +43,12 @@ set port_driver_cell BUFx4_ASAP7_75t_R
 # Keep the kit's thin and fractional cells out, and DFFHQx4, which has no scan twin.
 # Scan flops and clock gates are placed by the flow itself.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Name a mode's constraints
+# A speed grade's build gives its own functional constraints in FUNC_SDC.
+proc constraints_file {mode} {
+  if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    return $::env(FUNC_SDC)
+  }
+  return $::flow_dir/pollux_thp_$mode.sdc
+}

@@ -35,9 +35,9 @@ proc require_matches {script} {
 }
 
 proc read_constraints {mode} {
-  global flow_dir design
+  set sdc [constraints_file $mode]
   require_matches {
-    read_sdc $flow_dir/${design}_$mode.sdc
+    read_sdc $sdc
   }
 }
 

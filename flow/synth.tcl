@@ -15,7 +15,11 @@ foreach lib [concat $slow_libs [list $sram_lib]] {
 }
 
 # Read the RTL
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$::env(RTL)
+set defines {}
+foreach name $::env(RTL_DEFINES) {
+  lappend defines -D $name
+}
+read_slang -D SYNTHESIS {*}$defines --keep-hierarchy --ignore-assertions --top $top {*}$::env(RTL)
 setattr -unset init
 hierarchy -check -top $top
 
@@ -72,7 +76,7 @@ puts $handle "set_driving_cell $buffer_cell"
 puts $handle "set_load 3.898"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args \
-  {*}$dont_use_args -constr $constraints -D 1250
+  {*}$dont_use_args -constr $constraints -D $::env(SYNTH_PERIOD_PS)
 
 # Tie constants and clean up
 splitnets

@@ -185,7 +185,7 @@ if {$view eq "model"} {
   read_db $::env(BUILD_DIR)/final.odb
 
   set ::clock_tree_built 1
-  read_core_constraints $flow_dir/${design}_$mode.sdc
+  read_core_constraints [constraints_file $mode]
   free_clock_gates
   set_propagated_clock [all_clocks]
   unset_clock_uncertainty -setup -hold [all_clocks]

@@ -10,7 +10,7 @@ set mode func
 if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
   set mode $::env(MODE)
 }
-set sdc [own_input CLOCK_SDC $flow_dir/${design}_$mode.sdc]
+set sdc [own_input CLOCK_SDC [constraints_file $mode]]
 puts "$check_name: mode $mode, constraints $sdc"
 
 own_load $database $sdc

@@ -13,6 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SOURCE = (ROOT / (os.environ.get("SOURCE_DIR") or ".")).resolve()
+DESIGN_JSON = SOURCE / (os.environ.get("DESIGN_JSON") or "design.json")
 sys.path.insert(0, str(ROOT / "tests" / "scan"))
 from run_scan_sim import cell_counts, write_cell_models  # noqa: E402
 
@@ -49,7 +50,7 @@ def netlist_cells(netlist):
 
 
 def build_bench(netlist, out_dir):
-    design = json.loads((SOURCE / "design.json").read_text())
+    design = json.loads(DESIGN_JSON.read_text())
     models = [ROOT / name for macro in design["macros"] for name in macro["model"]]
     bench = [ROOT / name for name in design["bench"]["files"]]
     wrapper = SOURCE / "tests" / "power" / "pollux_thp_power_tb.sv"
@@ -218,7 +219,7 @@ def fix_activity(saif, start, end):
 
 def check_clock_rate(saif, window_ns):
     """Check that the dump gives core_clk its own rate over the window."""
-    design = json.loads((SOURCE / "design.json").read_text())
+    design = json.loads(DESIGN_JSON.read_text())
     period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
     toggles = re.search(r"^\(core_clk \(T0 \d+\).*\(TC (\d+)\)\)$", saif.read_text(), re.M)
     if not toggles:

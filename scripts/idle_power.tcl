@@ -12,7 +12,7 @@ set scope $::env(ACTIVITY_SCOPE)
 set scene $::env(POWER_SCENE)
 
 # Read the routed layout with extracted parasitics and propagated clocks
-own_load $database $flow_dir/${design}_func.sdc
+own_load $database [constraints_file func]
 if {![info exists ::clock_tree_built] || ![own_routed]} {
   own_fail "$database is not routed with a clock tree, so it is not the final layout"
 }

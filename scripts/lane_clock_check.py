@@ -18,6 +18,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SOURCE = (ROOT / (os.environ.get("SOURCE_DIR") or ".")).resolve()
+DESIGN_JSON = SOURCE / (os.environ.get("DESIGN_JSON") or "design.json")
 sys.path.insert(0, str(ROOT / "tests" / "scan"))
 from run_scan_sim import cell_counts, write_cell_models  # noqa: E402
 
@@ -311,7 +312,7 @@ def run_logged(command, log_path, timeout, what, cwd=ROOT):
 
 
 def design_sources(rtl_dir):
-    design = json.loads((SOURCE / "design.json").read_text())
+    design = json.loads(DESIGN_JSON.read_text())
     macros = [ROOT / name for macro in design["macros"] for name in macro["model"]]
     bench = [ROOT / name for name in design["bench"]["files"]]
     rtl = [ROOT / name for name in design["files"]]
@@ -365,7 +366,7 @@ def macro_pins(design):
 
 def lane_registers(netlist, rtl, cells, work):
     # Find every register and macro behind each lane's clock gate
-    design = json.loads((SOURCE / "design.json").read_text())
+    design = json.loads(DESIGN_JSON.read_text())
     macros = macro_pins(design)
     started = time.monotonic()
     if netlist:
@@ -631,7 +632,7 @@ def main():
         # Run the bench and judge each lane
         runs = RUNS
         if args.all_runs:
-            runs = json.loads((SOURCE / "design.json").read_text())["bench"]["plusargs"]
+            runs = json.loads(DESIGN_JSON.read_text())["bench"]["plusargs"]
         judged = {0: [0, 0, -1, 0], 1: [0, 0, -1, 0]}
         failed = [arguments for arguments in runs if not judge_run(binary, arguments, period, work, kind, judged)]
 

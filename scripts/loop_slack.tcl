@@ -7,7 +7,7 @@ source $flow_dir/report.tcl
 source [file dirname [file normalize [info script]]]/own_setup.tcl
 
 set database [own_input DATABASE $build_dir/place.odb]
-set sdc [own_input LOOP_SDC $flow_dir/${design}_func.sdc]
+set sdc [own_input LOOP_SDC [constraints_file func]]
 
 # Load the database with its parasitics and clocks
 own_load $database $sdc

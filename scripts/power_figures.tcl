@@ -27,7 +27,7 @@ foreach lib [corner_libs $process] {
 read_liberty $sram_lib
 read_db $database
 set ::clock_tree_built 1
-read_sdc $flow_dir/pollux_thp_func.sdc
+read_sdc [constraints_file func]
 set_propagated_clock [all_clocks]
 read_spef $work/final.spef
 
