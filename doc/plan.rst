@@ -645,6 +645,129 @@ fill included. The sign-off configuration ``pollux_thp_metal1`` holds the
 stepping to release 1.1's database with its frozen check, and its spare
 check to the list ``eco/metal1_spares.txt``.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade is release 1.1 with ``core_clk`` at 1.0 ns: 4.0 Gb/s on each
+line and about 3,780 Mb/s of payload. Its function, ports, pin placement and
+order, outline, SRAMs, supply mesh, scan chains, clock gating and the 27 spare
+islands with the revision tie pairs are release 1.1's, so the grade drops into
+the 800 MHz grade's place and keeps its metal-fix capability. Its sign-off
+configuration is ``pollux_thp_1ghz``, which includes the grade's limits.
+
+Targets
+~~~~~~~
+
+The grade's limits differ from the 800 MHz limits in three places. Every
+other target, the register and scan clocks, the corners and OCV, and every
+port budget are as at 800 MHz. The port budgets are the neighbours' absolute
+delays and do not scale with the core clock.
+
+=====================================  ==================  ==================
+Target                                 800 MHz grade       1 GHz grade
+=====================================  ==================  ==================
+``core_clk`` period in ``func``        1.25 ns             1.0 ns
+SRAM power at full rate (estimate)     1.2 mW each         1.5 mW each
+Payload rate of the slower lane        3,020 Mb/s          3,775 Mb/s
+Port registers from the mean arrival   62.5 ps             50 ps (5%)
+Idle to full-load cell power           15%, at 1.25 ns     15%, at 1.0 ns
+SLVT share of cells                    25%                 25%
+=====================================  ==================  ==================
+
+The locked testbench holds every port cycle for cycle, so the grade keeps
+release 1.1's port timing exactly. The own checks take the period from the
+design description of the configuration that they check
+(``design_1ghz.json`` for the grade).
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS with 5% OCV, a period of 1,000 ps less 40 ps of setup uncertainty,
+about 108 ps of clock-to-output of the loaded scan flop and 29 ps of setup
+leaves about 820 ps of logic and wire for a stage, against about 1,070 ps at
+800 MHz. Speed comes from the threshold alone. Measured from the kit's SS
+tables at 20 ps of input slew, SLVT is 15 to 19% faster than LVT and RVT 24
+to 32% slower:
+
+===========================  ========  ========  ========
+Delay at SS, ps              RVT       LVT       SLVT
+===========================  ========  ========  ========
+NAND2x1                      34.5      27.9      23.7
+XOR2x1                       44.7      34.3      27.8
+MAJx2                        52.5      40.8      33.9
+DFFHQNx1, clock to output    94.5      71.4      57.9
+===========================  ========  ========  ========
+
+A trial synthesized and placed release 1.1's RTL at 1.0 ns with scan flops,
+clock gates, OCV and uncertainty in and ideal clocks (run 19, trial). Every
+endpoint met setup at SS, and only 16 had less than 100 ps:
+
+=====================================================  =========  =====  =========
+Class                                                  Slack      Depth  Under 100
+=====================================================  =========  =====  =========
+``T_1`` loop, ``y_loop`` to ``y_loop``/``y_fanout``    +30.6 ps   21     12
+Transposed chain, ``chain[k+1]`` to ``chain[k]``       +76.4 ps   18     2
+Chain input, ``product_sum[k]`` to ``chain[k]``        +90.8 ps   18     2
+``Y`` to ``D``                                         +239.3 ps  14     none
+=====================================================  =========  =====  =========
+
+The ``T_1`` loop is 793 ps of LVT logic after the clock-to-output. In SLVT
+the same cells take about 650 ps, which leaves about 140 ps more, so the loop
+closes without a multicycle or false path and without touching the
+recursion. The chain stages met in LVT, so the grade needs no RTL
+restructuring. A carry-save chain would have cost 17 more flops a stage (578
+in all) and a compressor level in ``D``, and no report called for it.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps in LVT as at 800 MHz. Timing repair after the clock tree and
+at global route swaps to SLVT only on failing paths. The cells that the
+placement stage counts as the loop cone of both lanes (3,166, kept out of the
+spare islands) bound the SLVT need, and they are 6.6% of the placed cells,
+well inside the 25% cap. The ECO stage then moves cells on paths with more
+than 325 ps of slack to RVT and takes back any swap on a path left under
+60 ps, as at 800 MHz. At 1.0 ns fewer paths qualify, so more cells stay on
+LVT.
+
+At SS an SLVT cell leaks about 6.4 times as much as its LVT twin and about 45
+times as much as its RVT one (NAND2x1: 23.1, 3.6 and 0.51 nW). Release 1.1's
+cells leak 0.16 mW at full load and 0.21 mW in link sleep, against 11.82 and
+1.35 mW of cell power. The dynamic parts scale with the clock by 1.25, and
+the leakage does not. If all 3,166 loop cells went to SLVT (about 0.13 mW
+more) and the ECO moved fewer cells to RVT (about 0.1 mW more), the idle ratio
+would be about (1.43 + 0.21 + 0.23) / (14.58 + 0.16 + 0.23), or 12.5%,
+against the limit of 15%. The loop cones are in the lanes, which keep their
+supply in sleep, so their leakage counts in both figures.
+
+Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage draws release 1.1's outline, rows, pins, macro places,
+spare islands and supply mesh unchanged, so the LEF is the same. Only the
+cell placement, the clock tree and the routing differ. The trial placed
+44,587 cells at 55.7% utilization, against 44,447 at 55.6% for release 1.1.
+
+The grade draws about 1.25 times the SRAM and cell current at full load
+(about 45 mW against 39.7 mW at SS, since the SRAM allowance rises to
+1.5 mW). The block's own static drop scales with it, from 1.76% to about 2.2%
+of the supply on ``VSS``, inside the 3% limit, so the M8/M9 mesh at a 5.4 um
+pitch stays as it is.
+
+Flow and make
+~~~~~~~~~~~~~
+
+The grade's flow is release 1.1's with its own functional constraints
+(``flow/pollux_thp_1ghz_func.sdc``), synthesis for 1,000 ps and its own
+design description, in the build folder ``build/pollux_thp/1ghz``. The make
+targets ``1ghz-STAGE`` run any stage of the main flow there, and
+``1ghz-signoff`` runs the sign-off command, the own checks and the scan
+simulation on it. The grade runs at 6 threads beside release 1.1's flow at
+8, so that each repeats exactly and the two detailed routes fit in memory
+together (release 1.1 peaked at 20.6 GB). The frozen check of
+``pollux_thp_1ghz`` starts from release 1.1's final database and holds the
+ports, pins, pin order and outline.
+
 RTL freeze
 ----------
 
