@@ -13,7 +13,7 @@ Ports
 =====================  =====  ======  ===========  ==============================================
 Port                   Dir    Width   Clock        Function
 =====================  =====  ======  ===========  ==============================================
-``core_clk``           in     1                    core clock, 800 MHz
+``core_clk``           in     1                    core clock, 800 MHz or 1 GHz by grade
 ``core_rst_n``         in     1       async        core reset, active low
 ``reg_clk``            in     1                    register clock, 100 MHz
 ``reg_rst_n``          in     1       async        register reset, active low
@@ -42,6 +42,27 @@ Port                   Dir    Width   Clock        Function
 =====================  =====  ======  ===========  ==============================================
 
 In functional use ``scan_en`` is 0 and ``scan_in`` is ignored.
+
+Speed grades
+------------
+
+The block is built in two speed grades with the same ports, pins, outline,
+function and registers. They differ only in the period of ``core_clk``:
+
+=======  ===========================  ==============  ============  =========  ====================
+Grade    Sign-off configurations      ``core_clk``    ``reg_clk``   Line rate  Payload, slower lane
+=======  ===========================  ==============  ============  =========  ====================
+800 MHz  ``pollux_thp``,              1.25 ns         10 ns         3.2 Gb/s   at least 3,020 Mb/s
+         ``pollux_thp_metal1``
+1 GHz    ``pollux_thp_1ghz``          1.0 ns          10 ns         4.0 Gb/s   at least 3,775 Mb/s
+=======  ===========================  ==============  ============  =========  ====================
+
+Each grade is timed at its own period and simulated at it with ``reg_clk`` at
+10 ns, so the cycle counts in this document hold at a clock ratio of 8 and of
+10. A grade's setup timing also holds at any longer ``core_clk`` period, and
+its hold timing does not depend on the period, but other periods and ratios
+have not been simulated. The external delays of every port are the same
+absolute figures in both grades.
 
 Ingress streams
 ---------------

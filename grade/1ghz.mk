@@ -13,7 +13,7 @@ GRADE_SIGNOFF := signoff run signoff/$(DESIGN)_1ghz.toml -D build=$(GRADE_DIR) -
 
 export DESIGN_JSON
 
-.PHONY: 1ghz 1ghz-signoff 1ghz-release-check 1ghz-bench 1ghz-early
+.PHONY: 1ghz 1ghz-signoff 1ghz-release-check 1ghz-bench 1ghz-early 1ghz-ci
 
 # Any target of the main flow in the grade's folder, such as 1ghz-place or 1ghz-views
 1ghz: 1ghz-final
@@ -45,3 +45,9 @@ export DESIGN_JSON
 # The grade's placed constraints and taps
 1ghz-early: 1ghz-place
 	$(GRADE_SIGNOFF) --early $(GRADE_DIR)/place.odb --out $(GRADE_DIR)/signoff_early
+
+# The grade's bench and early sign-off, as CI runs them
+# The early run reads the floorplan, which already holds the taps, the scan
+# flops and the scan ports, so that CI stays near 20 minutes.
+1ghz-ci: 1ghz-bench 1ghz-floorplan
+	$(GRADE_SIGNOFF) --early $(GRADE_DIR)/floorplan.odb --out $(GRADE_DIR)/signoff_early_floorplan
