@@ -240,25 +240,39 @@ ci:
 	$(MAKE) spare-check spare-faults OWN_DATABASE=$(BUILD_DIR)/place.odb
 
 # Whole sign-off: the layout to GDS and the views, the command, then the project's own checks
-# Metal revision 1 is built on the final database and signed off the same
-# way, beside release 1.1's checks. The two record runs take a lock, because
-# both write runs/signoff.csv.
+# The 1 GHz grade builds beside release 1.1 from the start and is signed off
+# once release 1.1's final database, which its frozen check reads, exists.
+# Metal revision 1 is built on that database and signed off the same way,
+# beside release 1.1's checks. The record runs take a lock, because all of
+# them write runs/signoff.csv.
 # The own checks and the scan simulation run in a second make, which finds
 # the final netlist and database that the first part built. RECORD=1 writes
 # the run's figures to runs/signoff.csv.
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 
-signoff: final views
+signoff:
+	@mkdir -p $(GRADE_DIR)
 	@status=0; \
-	echo "signoff: metal revision 1 builds beside, log in $(BUILD_DIR)/metal1_signoff.log"; \
-	$(MAKE) --no-print-directory metal1-signoff > $(BUILD_DIR)/metal1_signoff.log 2>&1 & stepping=$$!; \
-	flock $(BUILD_DIR)/record.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) \
-	  --out $(SIGNOFF_DIR) $(if $(RECORD),--record) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
-	$(MAKE) --no-print-directory own-checks scan-sim || status=1; \
-	wait $$stepping || { status=1; echo "signoff: metal revision 1 failed"; }; \
-	tail -n 60 $(BUILD_DIR)/metal1_signoff.log; \
+	exec 9> $(BUILD_DIR)/base.lock; flock 9; \
+	echo "signoff: the 1 GHz grade builds beside, log in $(GRADE_DIR)/signoff_make.log"; \
+	( exec 9>&-; $(MAKE) --no-print-directory 1ghz-final 1ghz-views && \
+	  flock $(BUILD_DIR)/base.lock test -e $(BUILD_DIR)/final.odb && \
+	  $(MAKE) --no-print-directory 1ghz-signoff ) > $(GRADE_DIR)/signoff_make.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory final views || status=1; \
+	flock -u 9; \
+	if [ $$status -eq 0 ]; then \
+	  echo "signoff: metal revision 1 builds beside, log in $(BUILD_DIR)/metal1_signoff.log"; \
+	  $(MAKE) --no-print-directory metal1-signoff > $(BUILD_DIR)/metal1_signoff.log 2>&1 & stepping=$$!; \
+	  flock $(BUILD_DIR)/record.lock signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) \
+	    --out $(SIGNOFF_DIR) $(if $(RECORD),--record) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	  $(MAKE) --no-print-directory own-checks scan-sim || status=1; \
+	  wait $$stepping || { status=1; echo "signoff: metal revision 1 failed"; }; \
+	  tail -n 60 $(BUILD_DIR)/metal1_signoff.log; \
+	fi; \
+	wait $$grade || { status=1; echo "signoff: the 1 GHz grade failed"; }; \
+	tail -n 60 $(GRADE_DIR)/signoff_make.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
-	echo "signoff: done, verdicts in $(BUILD_DIR)/signoff.log and $(METAL1_DIR)/signoff.log"
+	echo "signoff: done, verdicts in $(BUILD_DIR)/signoff.log, $(METAL1_DIR)/signoff.log and $(GRADE_DIR)/signoff.log"
 
 # The release bars on the same build, after make RECORD=1 signoff
 # The command compares the figures with the record, so it runs on its own.
@@ -267,10 +281,13 @@ release-check:
 	@mkdir -p $(LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory metal1-release-check > $(LOGS)/metal1_release_check.log 2>&1 & stepping=$$!; \
+	$(MAKE) --no-print-directory 1ghz-release-check > $(LOGS)/1ghz_release_check.log 2>&1 & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff_release \
 	  --release 2>&1 | tee $(LOGS)/signoff_release.log || status=1; \
 	wait $$stepping || status=1; \
+	wait $$grade || status=1; \
 	tail -n 40 $(LOGS)/metal1_release_check.log; \
+	tail -n 40 $(LOGS)/1ghz_release_check.log; \
 	exit $$status
 
 clean:

@@ -51,3 +51,18 @@ export DESIGN_JSON
 # flops and the scan ports, so that CI stays near 20 minutes.
 1ghz-ci: 1ghz-bench 1ghz-floorplan
 	$(GRADE_SIGNOFF) --early $(GRADE_DIR)/floorplan.odb --out $(GRADE_DIR)/signoff_early_floorplan
+
+# What the grade's views change against release 1.1's
+.PHONY: 1ghz-compare-views
+1ghz-compare-views:
+	@mkdir -p $(GRADE_DIR)/logs
+	@(status=0; \
+	for view in $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc; do \
+	  if cmp -s $(BUILD_DIR)/views/$$view $(GRADE_DIR)/views/$$view; then echo "1ghz-compare-views: $$view unchanged"; \
+	  else echo "1ghz-compare-views: $$view changed"; fi; \
+	done; \
+	for model in $(notdir $(VIEW_MODELS)); do \
+	  echo "1ghz-compare-views: $$model"; \
+	  $(PYTHON) scripts/compare_views.py $(BUILD_DIR)/views/$$model $(GRADE_DIR)/views/$$model --report 3 || status=1; \
+	done; \
+	exit $$status) 2>&1 | tee $(GRADE_DIR)/logs/1ghz_compare_views.log
