@@ -124,14 +124,20 @@ def run_bench(binary, arguments, log_path):
     return log_path.read_text()
 
 
+def core_period():
+    design = json.loads(DESIGN_JSON.read_text())
+    return next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
+
+
 def window_activity(binary, window, out_dir):
     test = f"+test={window}"
+    period = f"+period_ns={core_period()}"
     from_key, to_key = WINDOWS[window]
 
     # Run the test to its end on the netlist
     say(f"running {test} on the netlist for its verdict and window")
     log_path = out_dir / f"{window}_bench.log"
-    text = run_bench(binary, [test], log_path)
+    text = run_bench(binary, [test, period], log_path)
     if "BENCH PASS" not in text or "BENCH FAIL" in text:
         raise CheckError(f"{test} did not pass on the netlist, see {log_path}")
     say(f"{test} passes on the netlist")
@@ -148,7 +154,8 @@ def window_activity(binary, window, out_dir):
         saif.unlink()
     log_path = out_dir / f"{window}_dump.log"
     say(f"running {test} again, dumping the window")
-    text = run_bench(binary, [test, f"+dump_file={saif}", f"+dump_from_ns={start}", f"+dump_to_ns={end}"], log_path)
+    text = run_bench(binary, [test, period, f"+dump_file={saif}", f"+dump_from_ns={start}", f"+dump_to_ns={end}"],
+                     log_path)
     if "POWER dump to" not in text or "POWER FAIL" in text or "BENCH FAIL" in text or not saif.is_file():
         raise CheckError(f"no activity dumped for {test}, see {log_path}")
     repeated = re.search(rf"^FIGURE {from_key} ([-\d.]+)$", text, re.M)
@@ -219,8 +226,7 @@ def fix_activity(saif, start, end):
 
 def check_clock_rate(saif, window_ns):
     """Check that the dump gives core_clk its own rate over the window."""
-    design = json.loads(DESIGN_JSON.read_text())
-    period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
+    period = core_period()
     toggles = re.search(r"^\(core_clk \(T0 \d+\).*\(TC (\d+)\)\)$", saif.read_text(), re.M)
     if not toggles:
         raise CheckError(f"no core_clk port in {saif}")

@@ -42,9 +42,15 @@ for cell in $cells; do
 done
 grep -q 'primitive altos_latch' "$cell_models" || fail "the kit's latch primitive was not found"
 
+# Take the core period of the design description
+design_json=$source_dir/${DESIGN_JSON:-design.json}
+[[ -f $design_json ]] || fail "missing $design_json"
+core_period=$(python3 -c 'import json, sys; print(round(1000 * next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk")))' "$design_json") \
+  || fail "no core_clk period in $design_json"
+
 # Build with Icarus and run
-echo "reset_check: building $bench on $rtl_dir"
-iverilog -g2012 -gspecify -o "$out_dir/reset.vvp" -s pollux_thp_reset_tb \
+echo "reset_check: building $bench on $rtl_dir, core_clk at $core_period ps"
+iverilog -g2012 -gspecify -o "$out_dir/reset.vvp" -s pollux_thp_reset_tb -P pollux_thp_reset_tb.CORE_PERIOD=$core_period \
   $rtl_files "$sram_model" "$cell_models" "$bench" > "$out_dir/build.log" 2>&1 \
   || { grep -v 'sorry: constant selects' "$out_dir/build.log" | head -20; fail "Icarus build failed"; }
 echo "reset_check: running, log in $out_dir/reset.log"

@@ -2,9 +2,10 @@
 
 `timescale 1ps/1ps
 
-module pollux_thp_reset_tb;
+module pollux_thp_reset_tb #(
+  parameter int CORE_PERIOD = 1250
+);
 
-  localparam int CORE_PERIOD = 1250;
   localparam int REG_PERIOD = 10030;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 4;
