@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and a second review followed later. Each finding below was worked through on a
+a second review followed later, and the 1 GHz grade's section of the plan had
+a review of its own. Each finding below was worked through on a
 concrete case, and the specification (:doc:`plan`, :doc:`interface`) carries
 the fix. The last column names the bench run (``+test=...``) or flow run that
 covers it.
@@ -74,4 +75,55 @@ S4     serious    The forced capture after a core reset samples a       No force
 S5     serious    An ``ACTIVE`` request reaching lane control 5 cycles  The next block is fixed at the decision point, 32     ``states`` (request just before
                   before a boundary starts a block whose ``T_16`` to    symbols (at least ``TAPS + 2``) ahead. A later        and after the decision point)
                   ``T_6`` products already used the old set.            request waits for the next boundary.
+=====  =========  ====================================================  ====================================================  ==================================
+
+1 GHz grade review
+------------------
+
+The grade's section of :doc:`plan` was read against the requirements and the
+grade's limits, and the figures below were measured on release 1.1's routed
+layout and on the grade's own placement, both timed at 1.0 ns.
+
+=====  =========  ====================================================  ====================================================  ==================================
+ID     Severity   Failing case                                          Fix                                                   Covered by
+=====  =========  ====================================================  ====================================================  ==================================
+T1     serious    Release 1.1's own static drop at SS is 1.76% on VSS   The grade keeps the mesh, so the LEF is the same,     ``pollux_thp_1ghz`` ir check
+                  and 1.16% on VDD, so a top level built to it keeps    and its own drop is measured by the sign-off's IR     (block's own drop); the top's sum
+                  1.24% and 1.84%. At 1 GHz the block's current rises   check. The integration notes give the grade its own   is covered by no run
+                  about 1.25 times on the same mesh, so its own drop    shares for the top level and say that the grade is
+                  becomes about 2.2% and 1.45%, and the sum with those  not a drop-in for the supply budget.
+                  shares reaches 3.44% on VSS and 3.29% on VDD,
+                  against 3%.
+T2     serious    The idle-power check ran the netlist bench without    Both benches take the core period from the checked    ``make 1ghz-signoff`` (idle-power
+                  ``+period_ns``, so the bench clocked at its default   design description (``+period_ns`` and a bench        and reset-check on the grade)
+                  1.25 ns while the check took 1.0 ns from the grade's  parameter). The 800 MHz runs are unchanged.
+                  description. The rate check then read 0.800 of the
+                  clock's rate and stopped, so the grade's idle ratio
+                  would never be measured. The four-state reset bench
+                  was fixed at 1.25 ns too.
+M1     minor      At 1.0 ns 22,218 of 45,516 LVT logic cells of         The plan counts 0.27 mW more in sleep and 0.21 mW at  idle-power on the grade
+                  release 1.1's routed layout keep 325 ps, against      full load, for about 13.5% against 15%.
+                  43,501 at 1.25 ns, so the RVT swap saves about half
+                  as much leakage. The plan's first idle estimate
+                  (12.5%) counted only 0.1 mW for that.
+M2     minor      The trial's classes came from ideal clocks. With      The plan lists the classes with a built tree and      ``pollux_thp_1ghz`` slack, ``make
+                  release 1.1's tree at 1.0 ns the loop misses by 52.9  says that SLVT may be needed beyond the loop cone     loop-slack``, ``make vt-mix`` on
+                  ps, and 151 of 237 endpoints under 100 ps are the     and that synthesis gives release 1.1's netlist.       the grade
+                  synchronous reset into the gated lanes, with 66 ps
+                  of skew against it. The grade's synthesis at 1,000
+                  ps gives release 1.1's netlist.
+M3     minor      At 1.0 ns a synchronizer's first stage has about 250  None. The resolution time is stated and the MTBF is   nothing
+                  ps less time to resolve than at 800 MHz (872.8 ps of  left open.
+                  slack at SS on ``core_reset_sync``), and the ECO
+                  stage moves the synchronizer flops to RVT. No
+                  resolution time constant is in the kit's views, so
+                  no MTBF is given.
+M4     minor      The grade is built from release 1.1, so               The interface states that the grade counts as         ``taplink`` (wrap on the grade's
+                  ``REVISION.METAL`` reads 0x0 and the ``TAP_EVENTS``   release 1.1 does.                                     RTL)
+                  counters wrap, while metal revision 1 of the 800 MHz
+                  grade holds them at 255. The interface said the
+                  grades differ only in the clock.
+M5     minor      The grade is placed afresh, so its scan chains and    The plan says the grade keeps the chain count,        ``make scan-sim`` and ``make
+                  spare-island places differ from release 1.1's,        balance and rules and the island plan, and has its    spare-check`` on the grade
+                  though the plan called them release 1.1's.            own stitch reports and island places.
 =====  =========  ====================================================  ====================================================  ==================================

@@ -46,8 +46,11 @@ In functional use ``scan_en`` is 0 and ``scan_in`` is ignored.
 Speed grades
 ------------
 
-The block is built in two speed grades with the same ports, pins, outline,
-function and registers. They differ only in the period of ``core_clk``:
+The block is built in two speed grades with the same ports, pins, outline
+and registers. They differ in the period of ``core_clk``. The 1 GHz grade is
+built from release 1.1, so it reads ``REVISION.METAL`` as 0x0 and its
+``TAP_EVENTS`` counters wrap, as release 1.1's do, while metal revision 1 of
+the 800 MHz grade holds them at 255.
 
 =======  ===========================  ==============  ============  =========  ====================
 Grade    Sign-off configurations      ``core_clk``    ``reg_clk``   Line rate  Payload, slower lane

@@ -650,10 +650,14 @@ check to the list ``eco/metal1_spares.txt``.
 
 The 1 GHz grade is release 1.1 with ``core_clk`` at 1.0 ns: 4.0 Gb/s on each
 line and about 3,780 Mb/s of payload. Its function, ports, pin placement and
-order, outline, SRAMs, supply mesh, scan chains, clock gating and the 27 spare
-islands with the revision tie pairs are release 1.1's, so the grade drops into
-the 800 MHz grade's place and keeps its metal-fix capability. Its sign-off
-configuration is ``pollux_thp_1ghz``, which includes the grade's limits.
+order, outline, SRAM places and supply mesh are release 1.1's, so the grade
+drops into the 800 MHz grade's place. It counts as release 1.1 does
+(``REVISION.METAL`` is 0x0 and the error counters wrap), not as metal revision
+1. The cells are placed afresh at the new period, so the grade has its own
+scan chains, eight of them within 10% as at 800 MHz, and its own places for
+the 27 spare islands with the revision tie pairs, which keep its metal-fix
+capability. Its sign-off configuration is ``pollux_thp_1ghz``, which includes
+the grade's limits.
 
 Targets
 ~~~~~~~
@@ -714,7 +718,25 @@ Chain input, ``product_sum[k]`` to ``chain[k]``        +90.8 ps   18     2
 The ``T_1`` loop is 793 ps of LVT logic after the clock-to-output. In SLVT
 the same cells take about 650 ps, which leaves about 140 ps more, so the loop
 closes without a multicycle or false path and without touching the
-recursion. The chain stages met in LVT, so the grade needs no RTL
+recursion.
+
+Ideal clocks hide the skew of the lane gates. Timed on release 1.1's routed
+layout with its own clock tree and the grade's constraints (LVT, before the
+ECO stage), the loop misses by 52.9 ps on lane 0 and 22.1 ps on lane 1, and
+237 endpoints have less than 100 ps. Of those, 151 are the synchronous reset
+from ``core_reset_sync`` through lane control into the gated lanes, launched
+on the free branch and captured behind a lane gate (worst +29.8 ps, with
+66 ps of skew against it). The next classes are ``product_sum`` to ``chain``
+(+49.4 ps) and ``y_fanout`` to ``product_sum`` (+59.8 ps). Moving the loop
+cone's 1,416 LVT logic cells to SLVT in the same session gives the loop
++107.0 ps and moves its hold at FF only from +44.0 to +40.4 ps, so SLVT is
+the lever. Timing repair may also need SLVT outside the loop cone, on the
+reset fan-out and the chain.
+
+A synchronizer's first stage has about 250 ps less time to resolve than at
+800 MHz (872.8 ps of slack at SS from the first to the second stage of
+``core_reset_sync`` on the same layout at 1.0 ns). The kit's views give no
+resolution time constant, so no MTBF is stated for either grade. The chain stages met in LVT, so the grade needs no RTL
 restructuring. A carry-save chain would have cost 17 more flops a stage (578
 in all) and a compressor level in ``D``, and no report called for it.
 
@@ -734,32 +756,45 @@ At SS an SLVT cell leaks about 6.4 times as much as its LVT twin and about 45
 times as much as its RVT one (NAND2x1: 23.1, 3.6 and 0.51 nW). Release 1.1's
 cells leak 0.16 mW at full load and 0.21 mW in link sleep, against 11.82 and
 1.35 mW of cell power. The dynamic parts scale with the clock by 1.25, and
-the leakage does not. If all 3,166 loop cells went to SLVT (about 0.13 mW
-more) and the ECO moved fewer cells to RVT (about 0.1 mW more), the idle ratio
-would be about (1.43 + 0.21 + 0.23) / (14.58 + 0.16 + 0.23), or 12.5%,
-against the limit of 15%. The loop cones are in the lanes, which keep their
-supply in sleep, so their leakage counts in both figures.
+the leakage does not.
+
+At 1.0 ns about half as many cells qualify for RVT. On release 1.1's routed
+layout before the ECO stage, 43,501 of 45,516 LVT logic cells keep 325 ps at
+1.25 ns and 22,218 at 1.0 ns. Release 1.1's swap of 42,342 cells cut the
+cells' leakage in sleep from about 0.76 to 0.21 mW, about 13 nW a cell, so
+losing half of it adds about 0.27 mW in sleep and 0.21 mW at full load. With
+all 3,166 loop cells on SLVT as well (about 0.13 mW more), the idle ratio
+would be about (1.43 + 0.21 + 0.13 + 0.27) / (14.58 + 0.16 + 0.13 + 0.21), or
+13.5%, against the limit of 15%. The loop cones are in the lanes, which keep
+their supply in sleep, so their leakage counts in both figures.
 
 Floorplan and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan stage draws release 1.1's outline, rows, pins, macro places,
-spare islands and supply mesh unchanged, so the LEF is the same. Only the
-cell placement, the clock tree and the routing differ. The trial placed
+The floorplan stage draws release 1.1's outline, rows, pins, macro places and
+supply mesh unchanged, so the LEF is the same. The cell placement, the spare
+islands, the scan chains, the clock tree and the routing are the grade's
+own. The trial placed
 44,587 cells at 55.7% utilization, against 44,447 at 55.6% for release 1.1.
 
-The grade draws about 1.25 times the SRAM and cell current at full load
-(about 45 mW against 39.7 mW at SS, since the SRAM allowance rises to
-1.5 mW). The block's own static drop scales with it, from 1.76% to about 2.2%
-of the supply on ``VSS``, inside the 3% limit, so the M8/M9 mesh at a 5.4 um
-pitch stays as it is.
+The grade draws about 1.25 times release 1.1's current at full load, since
+the cells' switching and the SRAM allowance (1.2 to 1.5 mW) both scale with
+the clock. The block's own static drop scales with it, from 1.76% to about
+2.2% on ``VSS`` and from 1.16% to about 1.45% on ``VDD``, inside the 3%
+limit, so the M8/M9 mesh at a 5.4 um pitch stays as it is and the LEF is the
+same. The top level then has less of the 3% left than with release 1.1
+(about 0.8% rather than 1.24% on ``VSS``), so the grade is a drop-in for pins
+and outline but not for the supply shares, and the integration notes give its
+own.
 
 Flow and make
 ~~~~~~~~~~~~~
 
 The grade's flow is release 1.1's with its own functional constraints
 (``flow/pollux_thp_1ghz_func.sdc``), synthesis for 1,000 ps and its own
-design description, in the build folder ``build/pollux_thp/1ghz``. The make
+design description. The synthesis script's mapping does not depend on its
+delay target here, so the grade's synthesized netlist is release 1.1's, byte
+for byte. The grade builds in the folder ``build/pollux_thp/1ghz``. The make
 targets ``1ghz-STAGE`` run any stage of the main flow there, and
 ``1ghz-signoff`` runs the sign-off command, the own checks and the scan
 simulation on it. The grade runs at 6 threads beside release 1.1's flow at
