@@ -233,6 +233,7 @@ ci:
 	$(PYTHON) model/generate_cases.py --check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	$(MAKE) metal1-bench
+	$(MAKE) gds-xor-faults
 	$(MAKE) 1ghz-ci
 	$(MAKE) lane-clock LANE_CLOCK_NETLIST=
 	$(MAKE) mutant-checks

@@ -66,6 +66,33 @@ $(METAL1_DIR)/final.gds: $(METAL1_STAMPS)/gds.md5
 	@mkdir -p $(METAL1_LOGS)
 	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(METAL1_DIR)/final.def $@ 2>&1 | tee $(METAL1_LOGS)/stream.log
 
+# GDS XOR of release 1.1 and the stepping
+# The stepping goes to the mask shop as GDS: every layer outside M1 to M5
+# and V1 to V4 must be equal. The nets that the DEF comparison lists beside
+# the ECO's own (clock nets whose via-only pin paths the DEF marks
+# differently) are compared shape by shape as well.
+METAL1_XOR := $(METAL1_DIR)/gds_xor
+
+.PHONY: metal1-gds-xor metal1-gds-xor-faults gds-xor-faults
+metal1-gds-xor: $(BUILD_DIR)/final.gds $(METAL1_DIR)/final.gds
+	@mkdir -p $(METAL1_LOGS) $(METAL1_XOR)
+	$(PYTHON_EXE) scripts/gds_xor.py $(BUILD_DIR)/final.gds $(METAL1_DIR)/final.gds --top $(DESIGN) \
+	  --threads $(NUM_CORES) --report $(METAL1_XOR)/gds_xor.txt \
+	  --nets $(METAL1_DIR)/reports/metal1_rerouted.txt --except $(METAL1_DIR)/reports/metal1_nets.txt \
+	  --def-before $(BUILD_DIR)/final.def --def-after $(METAL1_DIR)/final.def 2>&1 | tee $(METAL1_LOGS)/gds_xor.log
+
+# The XOR check on bad copies of release 1.1's GDS (a shape on M3, on M6
+# and on a base layer)
+metal1-gds-xor-faults: $(BUILD_DIR)/final.gds
+	@mkdir -p $(METAL1_LOGS)
+	$(PYTHON_EXE) tests/cases/gds_xor_faults.py --base $(BUILD_DIR)/final.gds --work $(METAL1_XOR)/faults \
+	  --threads $(NUM_CORES) 2>&1 | tee $(METAL1_LOGS)/gds_xor_faults.log
+
+# The same on a small layout that the test writes, for CI
+gds-xor-faults:
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) tests/cases/gds_xor_faults.py --work $(BUILD_DIR)/gds_xor_faults 2>&1 | tee $(LOGS)/gds_xor_faults.log
+
 # Hand-off views of the stepping
 metal1-views: metal1 metal1-synth
 	$(METAL1_MAKE) views
@@ -77,6 +104,7 @@ metal1-signoff: metal1-views metal1-synth metal1-source
 	  -j $(NUM_CORES) --out $(METAL1_DIR)/signoff $(if $(RECORD),--record) 2>&1 | tee $(METAL1_DIR)/signoff.log || status=1; \
 	$(METAL1_MAKE) $(METAL1_CHECK_VARIABLES) own-checks scan-sim || status=1; \
 	$(MAKE) --no-print-directory metal1-spare-faults || status=1; \
+	$(MAKE) --no-print-directory metal1-gds-xor metal1-gds-xor-faults || status=1; \
 	if [ $$status -ne 0 ]; then echo "metal1-signoff: FAIL"; exit 1; fi; \
 	echo "metal1-signoff: done, verdict in $(METAL1_DIR)/signoff.log"
 
