@@ -157,6 +157,48 @@ foreach round {1 2 3 4 5} {
     break
   }
 }
+
+# Take back the swaps that break a slew or capacitance limit
+# An RVT driver is weaker than its LVT twin, so a long net that met the
+# limits in LVT can miss them after the swap (three nets of the 1 GHz
+# grade's first record run). The driver of each net with a miss goes back
+# to LVT. With no miss, nothing is read or changed.
+foreach round {1 2 3 4 5} {
+  if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+  report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/eco_electrical_round$round.rpt
+  set handle [open $reports/eco_electrical_round$round.rpt]
+  set electrical_report [read $handle]
+  close $handle
+  set restored 0
+  set unmatched 0
+  foreach line [split $electrical_report \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\[ \\[ \] \\]} $pin_name]]
+    if {$pin eq ""} {
+      incr unmatched
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $swapped [$inst getName]]} {
+      $inst swapMaster [lindex [dict get $swapped [$inst getName]] 1]
+      dict unset swapped [$inst getName]
+      incr restored
+    }
+  }
+  puts "eco: electrical round $round took back $restored swaps, $unmatched pins not found"
+  if {!$restored} {
+    break
+  }
+}
 puts [format "eco: %d cells on RVT, setup WNS %.1f ps at SS" [dict size $swapped] [scene_slack slow max]]
 
 report_eco eco_after
