@@ -205,9 +205,15 @@ paths:
 	    | tee $(LOGS)/paths_$(basename $(notdir $(PATHS_DATABASE)))_$$mode.log || exit 1; \
 	done
 
+# Worst setup and hold slack by class of path, for the run records
+.PHONY: path-classes
+path-classes:
+	DATABASE=$(PATHS_DATABASE) LOG_NAME=path_classes scripts/run_openroad.sh path_classes scripts/path_classes.tcl
+
 # Pictures of the final layout, one colour per unit (generated, committed)
+PICTURES ?= doc/final_layout.png doc/layout_small.png
 picture: $(BUILD_DIR)/final.odb
-	$(OPENROAD) -python flow/picture.py $< doc/final_layout.png doc/layout_small.png
+	$(OPENROAD) -python flow/picture.py $< $(PICTURES)
 
 # Floorplan picture of the placed database, one colour per unit (generated, committed)
 floorplan-picture: $(BUILD_DIR)/place.odb

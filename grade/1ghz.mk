@@ -8,7 +8,8 @@ GRADE_CORES ?= 6
 GRADE_DEFINES ?=
 GRADE_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_DIR) NUM_CORES=$(GRADE_CORES) \
   FUNC_SDC=flow/$(DESIGN)_1ghz_func.sdc SYNTH_PERIOD_PS=1000 RTL_DEFINES="$(GRADE_DEFINES)" \
-  DESIGN_JSON=design_1ghz.json OWN_DIR=$(GRADE_DIR)/own_checks
+  DESIGN_JSON=design_1ghz.json OWN_DIR=$(GRADE_DIR)/own_checks \
+  PICTURES="doc/final_layout_1ghz.png doc/layout_small_1ghz.png"
 GRADE_SIGNOFF := signoff run signoff/$(DESIGN)_1ghz.toml -D build=$(GRADE_DIR) -D base=$(BUILD_DIR)
 
 export DESIGN_JSON
@@ -63,6 +64,6 @@ export DESIGN_JSON
 	done; \
 	for model in $(notdir $(VIEW_MODELS)); do \
 	  echo "1ghz-compare-views: $$model"; \
-	  $(PYTHON) scripts/compare_views.py $(BUILD_DIR)/views/$$model $(GRADE_DIR)/views/$$model --report 3 || status=1; \
+	  $(PYTHON) scripts/compare_views.py $(BUILD_DIR)/views/$$model $(GRADE_DIR)/views/$$model --report 3 --signed || status=1; \
 	done; \
 	exit $$status) 2>&1 | tee $(GRADE_DIR)/logs/1ghz_compare_views.log

@@ -57,6 +57,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("before")
 parser.add_argument("after")
 parser.add_argument("--report", type=int, default=10, help="arcs to print, largest move first")
+parser.add_argument("--signed", action="store_true",
+                    help="also give the range of signed moves (after less before) by clock and kind of table")
 arguments = parser.parse_args()
 
 before = read_arcs(arguments.before)
@@ -89,3 +91,26 @@ for clock, (count, most) in sorted(by_clock.items()):
     print(f"compare-views: {clock}: {count} tables moved, largest {most:.2f} ps")
 for largest, (pin, related, kind), table in moved[:arguments.report]:
     print(f"compare-views:   {pin} from {related or '-'} {kind} {table}: {largest:.2f} ps")
+
+# Signed moves by clock and kind of table
+# A delay table that grows is a later output, a setup or hold table that
+# grows a longer requirement at the pin.
+if arguments.signed:
+    ranges = {}
+    for key in sorted(set(before) & set(after)):
+        pin, related, kind = key
+        clock = related or f"{pin} tree"
+        for table, old in before[key].items():
+            if table.endswith("transition"):
+                group = "output transition"
+            elif table.startswith("cell_") and kind.startswith(("rising", "falling")):
+                group = "clock to output"
+            elif table.startswith("cell_"):
+                group = "insertion delay"
+            else:
+                group = kind.split("_")[0] + " constraint"
+            signed = [b - a for a, b in zip(old, after[key][table])]
+            low, high, count = ranges.get((clock, group), (0.0, 0.0, 0))
+            ranges[(clock, group)] = (min(low, *signed), max(high, *signed), count + 1)
+    for (clock, group), (low, high, count) in sorted(ranges.items()):
+        print(f"compare-views: signed {clock}, {group}: {count} tables, from {low:+.2f} to {high:+.2f} ps")
