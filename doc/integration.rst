@@ -329,6 +329,14 @@ M5 and V1 to V4, on which the ECO routed 39 nets again. The same check with
 those layers named finds the 39 nets' changes on each of them, down to four
 nets on V4 and M5.
 
+The same holds for the GDS that goes to the mask shop. ``make
+metal1-gds-xor`` XORs release 1.1's and the stepping's GDS layer by layer
+and fails if any layer outside M1 to M5 and V1 to V4 differs. In run 19 the
+two files differed on M1, V1, M2, V2, M3, V3, M4, V4 and M5 only, and were
+the same on every other of their 45 layers, labels included
+(``runs/19-release-1.3.rst``). The 17 clock nets whose via-only pin paths
+the stepping's DEF marks differently have the same shapes in both.
+
 ===========  =========================================================
 View         Against release 1.1
 ===========  =========================================================
@@ -348,3 +356,127 @@ port's input and output registers, and is the likely cause. You must take the ne
 the top-level timing, DRC and LVS on them. The floorplan, the abstract, the
 supply connections and the constraints need no change. Software that reads
 ``TAP_EVENTS`` can tell the two revisions apart by ``REVISION.METAL``.
+
+1 GHz speed grade
+-----------------
+
+Release 1.3 is the 1 GHz speed grade of release 1.1, signed off as
+``pollux_thp_1ghz`` with ``core_clk`` at 1.0 ns (:doc:`interface`, Speed
+grades). Its function, ports, pin placement and order, outline, SRAM places
+and M8/M9 mesh are release 1.1's, so it drops into the 800 MHz grade's place
+on the floorplan and the supply mesh. Its cells are placed and routed afresh
+at the new period, so every layer of its GDS differs from release 1.1's.
+``make 1ghz-views`` writes its views into ``build/pollux_thp/1ghz/views``
+with the same names as release 1.1's, and ``make 1ghz-compare-views``
+compares them with release 1.1's.
+
+===========  ==================================================================
+View         Against release 1.1
+===========  ==================================================================
+Layout       every layer placed and routed afresh; the outline, pins and M8/M9
+             mesh are the same (the sign-off's frozen check)
+Abstract     the same file
+Netlist      the same synthesized logic, its own scan chains, clock tree,
+             repair buffers and threshold mix (49,415 cells, 47.6% RVT
+             against 92.3%)
+Parasitics   its own wires
+Timing       the same 392 arcs and checks; every table moved (below)
+Constraints  ``pollux_thp_func.sdc`` with ``core_clk`` at 1.0 ns and the
+             same port delays; both files name the grade's own reference
+             registers of the port delays
+===========  ==================================================================
+
+The timing models have the same arcs, table axes and checks as release
+1.1's, so a top level that reads release 1.1's models reads the grade's in
+their place. Every table moved, because the cells were placed, repaired and
+swapped afresh at the new period. ``make 1ghz-compare-views`` gives the
+range of the moves, the grade's value less release 1.1's, in ps (``func``;
+``shift`` is the same):
+
+=====================================  ==================  ==================
+Tables                                 SS, max view        FF, min view
+=====================================  ==================  ==================
+``core_clk`` to output                 -109.1 to +68.3     -30.4 to +27.7
+``core_clk`` setup checks              -94.8 to +58.6      -37.3 to +24.6
+``core_clk`` hold checks               -46.7 to +79.5      -20.2 to +30.6
+``reg_clk`` to output                  -65.7 to +10.5      -27.4 to 0.0
+``reg_clk`` setup checks               -34.5 to +63.2      -12.7 to +32.1
+``reg_clk`` hold checks                -61.1 to +25.7      -30.9 to +8.4
+Insertion delay, ``core_clk``          -4.2 to +1.0        0.0 to +3.9
+Insertion delay, ``reg_clk``           -27.0 to 0.0        -14.4 to 0.0
+=====================================  ==================  ==================
+
+Each arc still meets the grade's port budgets (`Timing budgets`_, the same
+absolute figures in both grades) at its own period: the sign-off times them
+at 1.0 ns. A top level balanced to release 1.1's insertion delay of
+``reg_clk`` sees the grade's register port up to 27 ps earlier at SS. The
+model comparison of ``make 1ghz-views`` found every arc on the pessimistic
+side, with the least margin the 1.5 ps guard in each mode and corner, as for
+release 1.1.
+
+To move a design from the 800 MHz grade to the 1 GHz grade, take the
+grade's GDS, netlist, SPEF and Liberty, run the top level's timing at the
+new period, and rerun DRC and LVS. The floorplan, the abstract and the
+supply mesh over the block need no change; the supply shares below do.
+
+Power
+~~~~~
+
+The figures are from the grade's final layout in run 19, taken as in
+`Power`_ above: the SS figures at full load are the sign-off's power check,
+the rest come from ``make 1ghz-power-figures``. At full load each SRAM
+carries the grade's 1.5 mW allowance as an estimate on top of its model.
+
+==========================  ===========  ===========  ===========  ===========
+Power, mW                   Full, SS     Full, TT     Sleep, SS    Sleep, TT
+==========================  ===========  ===========  ===========  ===========
+Registers                   5.98         7.28         0.75         0.82
+Logic                       3.85         4.47         0.34         0.03
+Clock tree                  5.62         6.90         0.84         0.95
+SRAMs (estimate)            34.56        34.56        1.03         1.03
+Total                       50.01        53.20        2.96         2.84
+Leakage, in the rows above  1.44         1.07         1.55         1.08
+==========================  ===========  ===========  ===========  ===========
+
+At full load the standard cells draw 15.44 mW at SS against release 1.1's
+11.82 mW, and the SRAM allowance rises from 9.6 to 12 mW. In link sleep the
+cells draw 1.93 mW against 1.35 mW, because the grade keeps about half of its
+logic on LVT (the RVT swap needs 325 ps of slack) and LVT leaks more at SS.
+The idle ratio of the standard cells is 12.47% at SS (the own check at
+1.0 ns), against 11.44% for release 1.1. The average current of each rail
+is 79.4 mA at full load and 4.7 mA in sleep at SS, and 76.0 mA and 4.1 mA
+at TT.
+
+Supplies and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+The grade draws more current than release 1.1 through the same mesh and
+feed points, so its own drop is larger and the top level has less of the
+3% (18.9 mV) left. A top level that held to release 1.1's shares must
+tighten them for this grade:
+
+=====  ===================  ===================  ======================
+Rail   Grade's own drop     Left to the top      Release 1.1 left
+=====  ===================  ===================  ======================
+VDD    1.45% (9.2 mV)   1.55% (9.7 mV)       1.84% (11.6 mV)
+VSS    2.20% (13.9 mV)  0.80% (5.0 mV)       1.24% (7.8 mV)
+=====  ===================  ===================  ======================
+
+The figures are the sign-off's static IR check at full load and SS in run
+19, with the same feed points as release 1.1's (15 for ``VDD`` and 12 for
+``VSS`` on M9, ``signoff/pollux_thp.sources.toml``). The worst points lie at
+lane 1's SRAMs, as for release 1.1. The grade is therefore a drop-in for the
+pins, the outline and the mesh, but not for the supply budget: the top level
+must hold its own drop to the block's M9 straps to 0.80% (5.0 mV) on
+``VSS`` and 1.55% (9.7 mV) on ``VDD``, or feed the block more densely.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The grade's hold slack at FF is +3.7 ps, against +11.8 ps for release 1.1,
+and its setup slack at SS +33.9 ps, against +63.0 ps (sign-off, run 19).
+Flat timing of a block inside a top level has been seen to read hold 4 to 6
+ps worse than the block alone, so a top level that times the grade flat can
+see hold misses of a few ps inside it that the block's own sign-off does
+not. Time the grade with its models, or leave such misses to the top level's
+hold repair on the paths into and out of the block.
