@@ -88,10 +88,13 @@ metal1-gds-xor-faults: $(BUILD_DIR)/final.gds
 	$(PYTHON_EXE) tests/cases/gds_xor_faults.py --base $(BUILD_DIR)/final.gds --work $(METAL1_XOR)/faults \
 	  --threads $(NUM_CORES) 2>&1 | tee $(METAL1_LOGS)/gds_xor_faults.log
 
-# The same on a small layout that the test writes, for CI
+# The same on a small layout that the test writes, for CI, then again with
+# that layout given as --base, the way make signoff runs it
 gds-xor-faults:
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) tests/cases/gds_xor_faults.py --work $(BUILD_DIR)/gds_xor_faults 2>&1 | tee $(LOGS)/gds_xor_faults.log
+	$(PYTHON_EXE) tests/cases/gds_xor_faults.py --base $(BUILD_DIR)/gds_xor_faults/base.gds \
+	  --work $(BUILD_DIR)/gds_xor_faults/as_base 2>&1 | tee $(LOGS)/gds_xor_faults_as_base.log
 
 # Hand-off views of the stepping
 metal1-views: metal1 metal1-synth

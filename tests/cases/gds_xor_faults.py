@@ -122,6 +122,10 @@ def main():
         good = good and ok
 
     # The net comparison: clk gains an M3 wire, data is unchanged
+    # It runs on an equal copy of the base, which the cases above make only
+    # without --base.
+    if not any(case[0] == "same" for case in cases):
+        variant(arguments.base_file, os.path.join(arguments.work, "same.gds"), "same")
     defs = []
     for tag, extra in (("before", ""), ("after", "\n    NEW M3 ( 8000 1000 ) ( * 9000 )")):
         path = os.path.join(arguments.work, f"nets_{tag}.def")
