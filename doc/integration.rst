@@ -365,7 +365,10 @@ Release 1.3 is the 1 GHz speed grade of release 1.1, signed off as
 grades). Its function, ports, pin placement and order, outline, SRAM places
 and M8/M9 mesh are release 1.1's, so it drops into the 800 MHz grade's place
 on the floorplan and the supply mesh. Its cells are placed and routed afresh
-at the new period, so every layer of its GDS differs from release 1.1's.
+at the new period, so its GDS differs from release 1.1's on the base layers,
+V0 to V6 and M1 to M7. The pin shapes on M4 and M5, the mesh on V7 to M9,
+the fin and well grid and the boundary are the same (``scripts/gds_xor.py``
+on the two files of run 19).
 ``make 1ghz-views`` writes its views into ``build/pollux_thp/1ghz/views``
 with the same names as release 1.1's, and ``make 1ghz-compare-views``
 compares them with release 1.1's.
@@ -373,8 +376,8 @@ compares them with release 1.1's.
 ===========  ==================================================================
 View         Against release 1.1
 ===========  ==================================================================
-Layout       every layer placed and routed afresh; the outline, pins and M8/M9
-             mesh are the same (the sign-off's frozen check)
+Layout       the base layers, V0 to V6 and M1 to M7 placed and routed afresh;
+             the outline, pins and V7 to M9 mesh are the same
 Abstract     the same file
 Netlist      the same synthesized logic, its own scan chains, clock tree,
              repair buffers and threshold mix (49,415 cells, 47.6% RVT
