@@ -422,8 +422,8 @@ grade's GDS, netlist, SPEF and Liberty, run the top level's timing at the
 new period, and rerun DRC and LVS. The floorplan, the abstract and the
 supply mesh over the block need no change; the supply shares below do.
 
-Power
-~~~~~
+Power of the grade
+~~~~~~~~~~~~~~~~~~
 
 The figures are from the grade's final layout in run 19, taken as in
 `Power`_ above: the SS figures at full load are the sign-off's power check,
@@ -450,7 +450,7 @@ The idle ratio of the standard cells is 12.47% at SS (the own check at
 is 79.4 mA at full load and 4.7 mA in sleep at SS, and 76.0 mA and 4.1 mA
 at TT.
 
-Supplies and IR drop
+IR drop of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
 The grade draws more current than release 1.1 through the same mesh and
@@ -461,8 +461,8 @@ tighten them for this grade:
 =====  ===================  ===================  ======================
 Rail   Grade's own drop     Left to the top      Release 1.1 left
 =====  ===================  ===================  ======================
-VDD    1.45% (9.2 mV)   1.55% (9.7 mV)       1.84% (11.6 mV)
-VSS    2.20% (13.9 mV)  0.80% (5.0 mV)       1.24% (7.8 mV)
+VDD    1.45% (9.2 mV)       1.55% (9.7 mV)       1.84% (11.6 mV)
+VSS    2.20% (13.9 mV)      0.80% (5.0 mV)       1.24% (7.8 mV)
 =====  ===================  ===================  ======================
 
 The figures are the sign-off's static IR check at full load and SS in run
@@ -473,8 +473,8 @@ pins, the outline and the mesh, but not for the supply budget: the top level
 must hold its own drop to the block's M9 straps to 0.80% (5.0 mV) on
 ``VSS`` and 1.55% (9.7 mV) on ``VDD``, or feed the block more densely.
 
-Timing margins
-~~~~~~~~~~~~~~
+Timing margins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's hold slack at FF is +3.7 ps, against +11.8 ps for release 1.1,
 and its setup slack at SS +33.9 ps, against +63.0 ps (sign-off, run 19).
