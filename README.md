@@ -120,7 +120,8 @@ its own constraints, design description and build folder (`grade/1ghz.mk`).
 
 CI runs `make ci`, which includes coverage, the mutant checks, the spare
 check with its planted faults, the stepping's testbench on the patched RTL,
-the GDS XOR check's faults on a small layout, and the 1 GHz grade's
+the GDS XOR check's faults on a small layout (from `16e6be8` also with
+that layout as `--base`, as `make signoff` runs them), and the 1 GHz grade's
 testbench at 1.0 ns with its early sign-off on its floorplan. It passed on
 a clean clone with an empty HOME at `16e6be8` (22 min 14 s at 4 threads,
 beside run 19's release checks) and at `821b284` (22 min 51 s at 4 threads,
@@ -133,7 +134,8 @@ the metal revision field, the testbench with every timing figure stated in
 the interface, the constraints of both modes, the flow from synthesis
 through scan, spares, clock tree, routing, the ECO stage, fill, GDS and the
 hand-off views with their notes (`doc/integration.rst`), the clean
-sign-offs of runs 11, 13, 16, 18 and 19, releases 1.0 to 1.3, the four
+sign-offs of runs 11, 13, 16 and 18 and run 19's sign-off of all three
+configurations, releases 1.0 to 1.3, the four
 mutants that survive the port-level bench (`runs/15-mutant-survivors.rst`,
 `runs/17-mutant-102.rst`), metal revision 1 (its patches, the ECO stage
 `flow/metal1_eco.tcl`, its sign-off configuration, views and notes, and the
