@@ -57,7 +57,7 @@ first.
 | Idle to full-load cell power | at most 15%, at the grade's period | 11.44%: 1.35 of 11.82 mW, final netlist's activity at SS | 11.44% | 12.47%: 1.93 of 15.44 mW at 1.0 ns | `make idle-power` |
 | Power, workload at SS | estimate; SRAMs 1.2 / 1.5 mW each | 39.7 mW, 27.9 mW of it the SRAMs (estimate) | 39.7 mW | 50.0 mW, 34.6 mW of it the SRAMs (estimate) | `signoff` power |
 | Static IR drop at SS | 3% per rail | 1.76% on VSS (11.1 mV), 1.16% on VDD | the same | 2.20% on VSS (13.9 mV), 1.45% on VDD | `signoff` ir |
-| Scan | 8 chains within 10% | 787 to 801 flops, 1.7% apart (54 spare flops out of the chains) | the same chains | the grade's own chains, within 10% | `make scan-sim` |
+| Scan | 8 chains within 10% | 787 to 801 flops, 1.7% apart (54 spare flops out of the chains) | the same chains | its own 8 chains, 789 to 798 flops, 1.1% apart | `make scan-sim` |
 | Spares | about 1 to 2% of the cells, as planned | 27 islands, 702 cells, 80.3 um2, unchanged from placement to the final database | 13 gates in use, exactly those of `eco/metal1_spares.txt`, every other spare unchanged | 27 islands in the grade's own places, unchanged from placement | `make spare-check` |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside the stock classes, GDS traced to the database | the same | the same | `signoff` routing, drc, lvs |
 | Equivalence, crossings | proved, listed | final netlist equal to the synthesized one, 58 crossings with their schemes | final netlist equal to the resynthesized patched RTL | final netlist equal to the synthesized one | `signoff` equiv, rtl, crossings |
