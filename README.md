@@ -231,7 +231,8 @@ its own cells, scan chains, spare-island places, clock tree and routing at
 `make 1ghz-views` writes at that commit (`doc/integration.rst`, 1 GHz speed
 grade): the same LEF as release 1.1, its own GDS, netlist, SPEF, SDC and
 Liberty. Later commits add run 19's records, `make path-classes`, the signed
-view comparison and the grade's pictures; they change no RTL or flow stage.
+view comparison, the grade's pictures and the fixed GDS XOR fault test; they
+change no RTL or flow stage.
 
 Release 1.2 is metal revision 1 of release 1.1, at commit `88ec977`, signed
 off by run 18 (`runs/18-release-1.2.rst`) at both configurations. Its base
