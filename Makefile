@@ -283,19 +283,20 @@ signoff:
 
 # The release bars on the same build, after make RECORD=1 signoff
 # The command compares the figures with the record, so it runs on its own.
+# The three configurations run one after another: side by side, the three
+# sign-off processes and their jobs ran out of the machine's 48 GB (run 20).
 .PHONY: release-check
 release-check:
 	@mkdir -p $(LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory metal1-release-check > $(LOGS)/metal1_release_check.log 2>&1 & stepping=$$!; \
-	$(MAKE) --no-print-directory 1ghz-release-check > $(LOGS)/1ghz_release_check.log 2>&1 & grade=$$!; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR) -j $(NUM_CORES) --out $(BUILD_DIR)/signoff_release \
 	  --release 2>&1 | tee $(LOGS)/signoff_release.log || status=1; \
-	wait $$stepping || status=1; \
-	wait $$grade || status=1; \
+	$(MAKE) --no-print-directory metal1-release-check > $(LOGS)/metal1_release_check.log 2>&1 || status=1; \
 	tail -n 40 $(LOGS)/metal1_release_check.log; \
+	$(MAKE) --no-print-directory 1ghz-release-check > $(LOGS)/1ghz_release_check.log 2>&1 || status=1; \
 	tail -n 40 $(LOGS)/1ghz_release_check.log; \
-	exit $$status
+	if [ $$status -ne 0 ]; then echo "release-check: FAIL"; exit 1; fi; \
+	echo "release-check: PASS, the release bars of all three configurations"
 
 clean:
 	rm -rf $(BUILD_DIR)
