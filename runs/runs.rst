@@ -85,10 +85,16 @@ c07a59a    20      ECO         +63.0      0       +11.8     \-        198.7/267.
 c07a59a    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     19
 c07a59a    20      metal ECO   +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     19
 c07a59a    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     19
+81b2d14    20      ECO         +63.0      0       +11.8     \-        198.7/267.5  \-      52,890  7,116     20
+81b2d14    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     20
+81b2d14    20      metal ECO   +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     20
+81b2d14    20      sign-off    +63.0      0       +11.8     \-        198.7/267.5  0       52,890  7,116     20
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========
 
 Run 19 (``c07a59a``) rebuilt release 1.1 and metal revision 1 with the same
 figures as run 18 in every stage; its ECO and sign-off rows are listed.
+Run 20 (``81b2d14``) rebuilt them again with the same netlists, DEFs and
+stage reports as run 19, byte for byte.
 
 1 GHz grade
 -----------
@@ -97,7 +103,9 @@ The 1 GHz grade (``pollux_thp_1ghz``, ``core_clk`` at 1.0 ns) in its own
 build folder, with the columns as above. Its synthesis is release 1.1's
 netlist. The rows of ``821b284`` are the first try of run 19, which the
 sign-off's electrical check stopped on three slew misses after the ECO
-stage's RVT swap; up to the route they equal the record run's.
+stage's RVT swap; up to the route they equal the record run's. Run 20
+(``81b2d14``) rebuilt the grade with run 19's netlist, DEF and stage
+reports, byte for byte.
 
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========
 Commit     TAPS    Stage       WNS, ps    TNS     Hold, ps  Overflow  Loop, ps     DRC     Cells   Cell um2  Record
@@ -110,4 +118,6 @@ c07a59a    20      groute      +1.8       0       +10.0     0         1.8/207.1 
 c07a59a    20      route       +33.7      0       +4.0      0         33.7/222.2   0       53,008  7,123     19
 c07a59a    20      ECO         +33.9      0       +6.3      \-        33.9/199.1   \-      53,008  7,123     19
 c07a59a    20      sign-off    +33.9      0       +3.7      \-        33.9/199.1   0       53,008  7,123     19
+81b2d14    20      ECO         +33.9      0       +6.3      \-        33.9/199.1   \-      53,008  7,123     20
+81b2d14    20      sign-off    +33.9      0       +3.7      \-        33.9/199.1   0       53,008  7,123     20
 =========  ======  ==========  =========  ======  ========  ========  ===========  ======  ======  ========  ========

@@ -19,23 +19,23 @@ to the units (`make picture`).
 
 ## Targets and results
 
-The figures come from run 19 (`runs/19-release-1.3.rst`): one
-`make RECORD=1 signoff` from a fresh clone at commit `c07a59a`, in a new
-build folder, release 1.1 and metal revision 1 at 8 threads and the 1 GHz
-grade beside them at 6. It rebuilt release 1.1, made metal revision 1 on its
-final database, built the 1 GHz grade, and signed off all three
-configurations. Each gave `SIGNOFF PASS` with `signoff/pending` empty, and
-every own check, the scan simulations, the stepping's planted spare faults
-and the GDS XOR check passed. The GDS XOR check's fault test then failed on
-its own harness (its net comparison case looked for a file that the test
-makes only without `--base`), so the make ended with `signoff: FAIL`; the
-test was fixed in `16e6be8` and passed on the same build. `make
-release-check`, run on the same build from a clone of `16e6be8` beside the
-lock, passed the release bars of all three, the lock check included. Run 19
-rebuilt release 1.1's layout of runs 14, 16 and 18 (the same final netlist and DEF as the
-run's first try, whose release 1.1 was made before the last flow change),
-so the detail in `runs/14-release-1.1.rst` holds for it. SRAM power and
-timing rest on the abstract, typical-only model and are estimates.
+The figures come from run 20 (`runs/20-release-1.3-record.rst`): one
+`make RECORD=1 signoff` from a fresh clone at commit `81b2d14` beside the
+lock, in a new build folder, release 1.1 and metal revision 1 at 8 threads
+and the 1 GHz grade beside them at 6. It rebuilt release 1.1, made metal
+revision 1 on its final database, built the 1 GHz grade, and signed off all
+three configurations. Each gave `SIGNOFF PASS` with `signoff/pending` empty,
+every own check, the scan simulations, the stepping's planted spare faults,
+the GDS XOR check and its fault test passed, and the make ended in a pass.
+`make release-check` on the same build (from commit `dada980`, which runs
+the three configurations one after another) passed the release bars of all
+three, the lock and record checks included. Run 20 rebuilt run 19's layouts
+(`runs/19-release-1.3.rst`, the detail of the grade) with the same
+netlists, DEFs and stage reports byte for byte, and GDS that are the same on
+every layer, so run 19's figures and path classes hold for it; release 1.1
+is the layout of runs 14, 16 and 18, so the detail in
+`runs/14-release-1.1.rst` holds for it. SRAM power and timing rest on the
+abstract, typical-only model and are estimates.
 
 Where the grades' limits differ, the limit column gives the 800 MHz one
 first.
@@ -106,13 +106,12 @@ draw its routed layout (`make 1ghz-picture`).
 ## Status
 
 Signed off: release 1.3 (the 1 GHz speed grade of release 1.1) at commit
-`c07a59a`, by run 19 at all three configurations, `pollux_thp`,
-`pollux_thp_metal1` and `pollux_thp_1ghz`; release 1.2 (metal revision 1 of
-release 1.1) at commit `88ec977` (run 18); release 1.1 of `pollux_thp` at
-commit `c22ba17` (run 16); and release 1.0 at commit `7f83eef` (run 13). In
-run 19 the sign-off's lock check was not applicable, because the clone lay
-outside the folder that holds the lock; `make release-check`, run on the
-same build from a clone beside the lock, passed it (`runs/19-release-1.3.rst`).
+`81b2d14`, by run 20 at all three configurations, `pollux_thp`,
+`pollux_thp_metal1` and `pollux_thp_1ghz` (run 19 had signed off the same
+layouts at `c07a59a`, but its make ended on a fault of the GDS XOR fault
+test's harness); release 1.2 (metal revision 1 of release 1.1) at commit
+`88ec977` (run 18); release 1.1 of `pollux_thp` at commit `c22ba17` (run
+16); and release 1.0 at commit `7f83eef` (run 13).
 The RTL and the outline are frozen (`doc/plan.rst`). Metal revision 1's RTL,
 model and testbench changes are the patches in `eco/`, which make applies
 to a copy. The 1 GHz grade has no RTL change: it is release 1.1's RTL with
@@ -120,13 +119,12 @@ its own constraints, design description and build folder (`grade/1ghz.mk`).
 
 CI runs `make ci`, which includes coverage, the mutant checks, the spare
 check with its planted faults, the stepping's testbench on the patched RTL,
-the GDS XOR check's faults on a small layout (from `16e6be8` also with
-that layout as `--base`, as `make signoff` runs them), and the 1 GHz grade's
-testbench at 1.0 ns with its early sign-off on its floorplan. It passed on
-a clean clone with an empty HOME at `16e6be8` (22 min 14 s at 4 threads,
-beside run 19's release checks) and at `821b284` (22 min 51 s at 4 threads,
-beside run 19's first try), after which only documents and records
-changed.
+the GDS XOR check's faults on a small layout (also with that layout as
+`--base`, as `make signoff` runs them), and the 1 GHz grade's testbench at
+1.0 ns with its early sign-off on its floorplan. It passed on a clean clone
+with an empty HOME at `dada980` (28 min 13 s at 4 threads, beside run 20's
+release check), after which only documents and records changed, and before
+that at `16e6be8` (22 min 14 s).
 
 Closed: the specification and interface (`doc/`), the review table for the
 three reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 with
@@ -134,8 +132,8 @@ the metal revision field, the testbench with every timing figure stated in
 the interface, the constraints of both modes, the flow from synthesis
 through scan, spares, clock tree, routing, the ECO stage, fill, GDS and the
 hand-off views with their notes (`doc/integration.rst`), the clean
-sign-offs of runs 11, 13, 16 and 18 and run 19's sign-off of all three
-configurations, releases 1.0 to 1.3, the four
+sign-offs of runs 11, 13, 16, 18 and 20 and run 19's sign-off of all
+three configurations, releases 1.0 to 1.3, the four
 mutants that survive the port-level bench (`runs/15-mutant-survivors.rst`,
 `runs/17-mutant-102.rst`), metal revision 1 (its patches, the ECO stage
 `flow/metal1_eco.tcl`, its sign-off configuration, views and notes, and the
@@ -143,10 +141,7 @@ GDS XOR check against release 1.1), and the 1 GHz speed grade (its plan
 section and review findings, flow settings, sign-off configuration with the
 frozen drop-in check, views and notes).
 
-Open: one clean run of the whole `make RECORD=1 signoff` at a commit that
-holds the fixed GDS XOR fault test. Run 19's make ended on that test's
-harness fault after every sign-off, own check and scan simulation had
-passed (`runs/19-release-1.3.rst`). `signoff/pending` is empty.
+Open: nothing; `signoff/pending` is empty.
 
 Known limits, none of them a check that failed:
 
@@ -200,12 +195,14 @@ Known limits, none of them a check that failed:
 - The ECO stage's take-back of RVT swaps that break a slew limit
   (`c07a59a`) is shown on the grade's one net only; release 1.1 has no
   such net, so the stage changes nothing there.
-- Run 19's record run lay outside the folder that holds the lock, so its
-  lock check was not applicable; its release check ran beside the lock and
-  passed it. The stream writes time stamps into the GDS, so two builds of
-  the same layout give GDS files that differ in bytes; run 19's release 1.1
-  GDS is the same as its first try's on every layer (GDS XOR check), and
-  its netlist and DEF are the same byte for byte.
+- The stream writes time stamps into the GDS, so two builds of the same
+  layout give GDS files that differ in bytes; run 20's GDS of all three
+  configurations are the same as run 19's on every layer (GDS XOR check),
+  and their netlists and DEFs are the same byte for byte.
+- `make release-check` runs the three configurations one after another
+  (about 50 minutes): side by side, as before `dada980`, the three sign-off
+  processes and their jobs ran out of the 48 GB machine in run 20 and the
+  kernel killed release 1.1's check.
 - The stepping's testbench extends the `taplink` run rather than adding a
   thirteenth, because the sign-off command takes at most twelve bench runs.
   The sign-off command drew no mutant in the saturation logic; 22 mutants
@@ -221,17 +218,20 @@ Known limits, none of them a check that failed:
 ## Releases
 
 Release 1.3 is the 1 GHz speed grade of release 1.1, configuration
-`pollux_thp_1ghz`, at commit `c07a59a`, signed off by run 19
-(`runs/19-release-1.3.rst`) beside release 1.1 and metal revision 1, which
-the same run rebuilt and signed off again. It has release 1.1's RTL,
+`pollux_thp_1ghz`, at commit `81b2d14`, signed off by run 20
+(`runs/20-release-1.3-record.rst`) beside release 1.1 and metal revision 1,
+which the same run rebuilt and signed off again. It has release 1.1's RTL,
 function (`TAPS` = 20, `REVISION.METAL` 0x0, error counters that wrap),
 ports, pin placement and order, outline, SRAM places and supply mesh, and
 its own cells, scan chains, spare-island places, clock tree and routing at
 `core_clk` 1.0 ns (`doc/plan.rst`, 1 GHz speed grade). Its hand-off is what
 `make 1ghz-views` writes at that commit (`doc/integration.rst`, 1 GHz speed
 grade): the same LEF as release 1.1, its own GDS, netlist, SPEF, SDC and
-Liberty. Later commits add run 19's records, `make path-classes`, the signed
-view comparison, the grade's pictures and the fixed GDS XOR fault test; they
+Liberty. Run 19 (`runs/19-release-1.3.rst`) first built and signed off the
+same layouts at `c07a59a`, whose flow stages `81b2d14` keeps; the commits
+between add run 19's records, `make path-classes`, the signed view
+comparison, the grade's pictures and the fixed GDS XOR fault test. Later
+commits change the Makefile's release check and add run 20's records; they
 change no RTL or flow stage.
 
 Release 1.2 is metal revision 1 of release 1.1, at commit `88ec977`, signed
@@ -242,7 +242,8 @@ at 255 until a core reset, and `REVISION.METAL` reads 0x1
 changes M1 to M5 and V1 to V4 (`doc/plan.rst`, Metal revision 1). The
 hand-off is what `make metal1-views` writes at that commit
 (`doc/integration.rst`, Metal revision 1). Run 19 rebuilt it at `c07a59a`
-with the same figures and added the GDS XOR check against release 1.1.
+with the same figures and added the GDS XOR check against release 1.1, and
+run 20 rebuilt it again at `81b2d14`.
 
 Release 1.1 is commit `c22ba17`, signed off by run 16
 (`runs/16-release-1.1.rst`): `make RECORD=1 signoff` from a fresh clone at
@@ -267,7 +268,7 @@ part of release 1.0.
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stage by stage, each from the previous stage's database in `build/pollux_thp` |
 | `make views` | the hand-off views in `build/pollux_thp/views` (`doc/integration.rst`): LEF, Liberty for each mode, corner and check, SPEF, SDC of both modes, netlist and GDS, with the models compared to the block's own timing |
 | `make signoff` | the whole flow from a clean checkout to GDS and the views, then the sign-off command, the project's own checks and the scan simulation, with metal revision 1 (and its GDS XOR check) and the 1 GHz grade built and signed off beside them (`RECORD=1` writes `runs/signoff.csv`); run it from a clone beside the lock, so that the lock check has the lock to compare |
-| `make release-check` | after `make RECORD=1 signoff`, the sign-off command with the release bars on the same build, for all three configurations (`--release`: every check, nothing open, figures equal to the record) |
+| `make release-check` | after `make RECORD=1 signoff`, the sign-off command with the release bars on the same build, for all three configurations one after another (`--release`: every check, nothing open, figures equal to the record) |
 | `make own-checks`, `make scan-sim` | the project's own checks alone, on what the build holds |
 | `make spare-check`, `make spare-faults`, `make mutant-checks` | the spare islands and revision pairs against the plan and the placed database, the same check on six planted faults, and the checks of the mutants that the port-level bench leaves |
 | `make metal1`, `make metal1-views` | metal revision 1: the patched copy in `build/pollux_thp/metal1/source`, the ECO on release 1.1's final database, its GDS and its hand-off views in `build/pollux_thp/metal1/views` |
