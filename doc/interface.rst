@@ -61,11 +61,13 @@ Grade    Sign-off configurations      ``core_clk``    ``reg_clk``   Line rate  P
 =======  ===========================  ==============  ============  =========  ====================
 
 Each grade is timed at its own period and simulated at it with ``reg_clk`` at
-10 ns, so the cycle counts in this document hold at a clock ratio of 8 and of
-10. A grade's setup timing also holds at any longer ``core_clk`` period, and
-its hold timing does not depend on the period, but other periods and ratios
-have not been simulated. The external delays of every port are the same
-absolute figures in both grades.
+10.03 ns, so that the phase between the two clocks drifts. The cycle counts
+in this document hold at any phase and drift between the two clocks, and at
+any ``core_clk`` period from the grade's up to 12.5 ns: every figure counts
+edges of the clock that acts, and every crossing takes a level on two agreeing
+samples. A grade's setup timing also holds at any longer ``core_clk`` period,
+and its hold timing does not depend on the period. The external delays of
+every port are the same absolute figures in both grades.
 
 Ingress streams
 ---------------
@@ -147,8 +149,8 @@ waits for ``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` to fall.
 4. ``reg_ack`` falls at edge F + 1.
 
 An access therefore completes in a fixed number of cycles and never waits on
-the core domain. ``reg_rdata`` holds its value until the next read. A write
-returns ``reg_rdata`` unchanged.
+the core domain. ``reg_rdata`` holds its value until the next read or a
+register reset. A write returns ``reg_rdata`` unchanged.
 
 Registers
 ~~~~~~~~~
@@ -170,7 +172,9 @@ Address     Name                Access  Reset         Fields
 0x0018      ``TAP_EVENTS``      RO      0             [7:0] ``DROPPED``, [15:8] ``REPLACED``,
                                                       [23:16] ``APPLIED0``, [31:24] ``APPLIED1``,
                                                       each 8 bits, as given below
-0x001C      ``REVISION``        RO      0             [3:0] ``METAL``, the metal revision
+0x001C      ``REVISION``        RO      0x0; 0x1 in   [3:0] ``METAL``, the metal revision
+                                        metal
+                                        revision 1
 ==========  ==================  ======  ============  ============================================
 
 State and request codes are 0 ``SLEEP``, 1 ``ACTIVE``, 2 ``TRAIN``. A request
@@ -227,7 +231,9 @@ decision edge                       edge ``Eo - 36``, at which lane control read
 decision edge                       the decision edge, read at the next decision point if ``R``
                                     is less than 4 cycles before it, either in between
 read of ``STATUS`` or a counter     a value that the core held at some time from 5 to 3
-                                    ``reg_clk`` cycles before ``R``
+                                    ``reg_clk`` cycles before ``R``. Each lane state and each
+                                    count crosses on its own, so the fields of one read can
+                                    come from different cycles of that window.
 core value that holds for less      may never be read, and while values change that fast a read
 than 2 ``reg_clk`` cycles           may return the last one that held for 2 cycles
 ``LANEN_STATE``, ``LANEN_BLOCKS``   change in the core at edge ``Eo - 3``, the boundary of the
@@ -248,12 +254,17 @@ request to leave ``ACTIVE``         ``inN_tready`` falls at edge ``S + 5`` at th
 request to leave ``SLEEP``          ``outN_en`` rises with the first symbol at edge ``S + 42``,
                                     42 to 43 cycles after ``R``. A wake waits until lane control
                                     has closed the clock gate at ``Es + 4``, so ``S`` counts as
-                                    ``Es + 1`` at the earliest. After a core reset, ``S`` is at
-                                    the earliest the first edge after the synchronized reset
-                                    releases.
+                                    ``Es + 1`` at the earliest. A wake whose first block is
+                                    decided ``SLEEP`` ends at a boundary into ``SLEEP``, and the
+                                    edge that would have loaded its first symbol counts as
+                                    ``Es``. After a core reset, ``S`` is the first edge after
+                                    the synchronized reset releases, or later if ``R`` is
+                                    later.
 ``inN_tready`` into ``ACTIVE``      rises at edge ``Eo - 2`` of an ``ACTIVE`` block that follows
                                     a ``SLEEP`` or ``TRAIN`` block, and is low through every
-                                    ``SLEEP`` and ``TRAIN`` block before it
+                                    ``SLEEP`` and ``TRAIN`` block before it. It stays low when
+                                    lane control has acted on a request other than ``ACTIVE``
+                                    (edge ``S + 4``) at edge ``Eo - 3`` or earlier.
 ==================================  ============================================================
 
 Lane control reads the crossing's output at the decision edge, so a new
@@ -301,10 +312,10 @@ core reset alone                  The register domain keeps ``CTRL`` and ``SCRAT
                                   ``TRAIN`` wakes.
 register reset asserts            ``reg_ack`` falls at the edge ``Ra`` at which the synchronized
                                   reset asserts, and an access in progress is abandoned. A
-                                  write whose request was first sampled at ``Ra - 1`` is still made at
-                                  ``Ra``, without ``reg_ack``. ``CTRL`` and ``SCRATCH`` return
-                                  to 0 at edge ``Ra + 1``, the fourth edge that samples
-                                  ``reg_rst_n`` low.
+                                  read or write whose request was first sampled at ``Ra - 1``
+                                  is still made at ``Ra``, without ``reg_ack``. ``CTRL``,
+                                  ``SCRATCH`` and ``reg_rdata`` return to 0 at edge
+                                  ``Ra + 1``, the fourth edge that samples ``reg_rst_n`` low.
 register reset alone              The lanes see the request ``SLEEP``, leave ``ACTIVE`` as
                                   described in :doc:`plan` and sleep. Tap sets, pending sets and
                                   counters in the core are kept.
@@ -312,7 +323,7 @@ reset released                    An access or transfer may start in the first c
                                   pin rises. It is accepted once the synchronized reset has
                                   released, since the port is not ready before. A register
                                   request that is high when the register reset releases is
-                                  served.
+                                  sampled at ``Rr + 1``, and ``reg_ack`` rises at ``Rr + 2``.
 ================================  ============================================================
 
 Requests that meet
@@ -333,14 +344,17 @@ request against a decision point                by the decision edge figure unde
 last word against a decision edge ``D``         the lane counts as empty at ``D`` when every
                                                 word that transferred before ``D`` belongs to a
                                                 block that has started on the line, no frame
-                                                is open and ``inN_tready`` is low at ``D``, and
-                                                not otherwise. An open ``tready`` counts as a
-                                                word on its way, so no word transfers after a
-                                                decision edge at which the lane was empty.
+                                                is open and ``inN_tready`` is sampled low at
+                                                ``D``, and not otherwise. An open ``tready``
+                                                counts as a word on its way, so no word
+                                                transfers after a decision edge at which the
+                                                lane was empty.
 block of words against a decision edge ``D``    when a block's last word (the word with
                                                 ``tlast``, or the word that fills slot 2,054)
                                                 transfers at edge ``D - 2181`` or earlier, the
-                                                block decided at ``D`` is a data block. The
+                                                block decided at ``D`` is a data block. For a
+                                                frame that a leave request closes, edge
+                                                ``S + 5`` counts as its last word. The
                                                 longest case is a block whose symbols all
                                                 follow its last word. That word reaches the
                                                 framer's symbol register 3 edges after it

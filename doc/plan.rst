@@ -487,8 +487,10 @@ estimated at a few percent of full load, against the 15% limit, and a script
 measures it from the sleep and sustained bench runs at the power check's
 corner.
 
-LVT is the primary threshold (flip-flops and clock tree). SLVT is used only
-where the loop needs it, within 25% of cells.
+Synthesis maps in LVT. The ECO stage moves cells that keep 325 ps of slack at
+SS to RVT, the synchronizers' flip-flops included. Clock gates, clock-tree
+cells and spares stay LVT. SLVT is used only where the loop needs it, within
+25% of cells.
 
 Spare cells
 -----------
@@ -526,9 +528,9 @@ AO22 with an inverter on its select serves as one. The island also holds two
 scan flip-flops (SDFHx1), four tie-low cells and one tie-high cell, 26 cells
 in all. The gates are of drive x1 (x2 and x4 for one inverter and one buffer,
 to drive a longer wire), like most of the logic that they would patch. Every
-spare is LVT, the primary threshold, so that a spare on a fixed path is as
-fast as the cells around it. A threshold is a base layer and cannot be changed
-by a metal fix.
+spare is LVT, the threshold that synthesis maps to, so that a spare on a
+fixed path is at least as fast as the cells around it. A threshold is a base
+layer and cannot be changed by a metal fix.
 
 Islands are placed after global placement, 27 of them, with 702 spare cells
 in all (1.5% of the 47,504 cells of synthesis) and 80.3 um2:
