@@ -190,8 +190,19 @@ Known limits, none of them a check that failed:
   above the sign-off's.
 - The grade's synchronizers have about 250 ps less time to resolve than at
   800 MHz; no MTBF is stated for either grade, since the kit gives no
-  resolution time constant. The grade was simulated at 1.0 ns with
-  `reg_clk` at 10 ns only.
+  resolution time constant.
+- The testbench runs each grade at its own `core_clk` period with `reg_clk`
+  at 10.03 ns. Its wake checks do not model three cases that the interface
+  states: a wake under way that a request to `SLEEP` reaches only after the
+  wake's first decision edge, followed by a new request to wake; a wake
+  whose first block is decided `SLEEP`; and a `CTRL` write that meets the
+  request crossing's first samples after a core reset. Its directed `sleep`
+  run also times a `CTRL` write for the ratio of 8. The committed runs reach
+  none of these at the grades' periods. With other seeds and clock ratios,
+  23 of 720 runs failed, 4 of them at the grade's 1.0 ns (run 21, a probe in
+  a scratch copy). The five failing runs traced failed on these cases, with
+  the design following the interface; the other 18 give the same messages
+  and were not traced. The bench was not changed.
 - The ECO stage's take-back of RVT swaps that break a slew limit
   (`c07a59a`) is shown on the grade's one net only; release 1.1 has no
   such net, so the stage changes nothing there.
@@ -231,8 +242,9 @@ Liberty. Run 19 (`runs/19-release-1.3.rst`) first built and signed off the
 same layouts at `c07a59a`, whose flow stages `81b2d14` keeps; the commits
 between add run 19's records, `make path-classes`, the signed view
 comparison, the grade's pictures and the fixed GDS XOR fault test. Later
-commits change the Makefile's release check and add run 20's records; they
-change no RTL or flow stage.
+commits change the Makefile's release check, add run 20's records and run
+21's probe of the testbench, and make eleven statements of the interface
+and the plan exact; they change no RTL, test or flow stage.
 
 Release 1.2 is metal revision 1 of release 1.1, at commit `88ec977`, signed
 off by run 18 (`runs/18-release-1.2.rst`) at both configurations. Its base
