@@ -259,7 +259,10 @@ request to leave ``SLEEP``          ``outN_en`` rises with the first symbol at e
                                     edge that would have loaded its first symbol counts as
                                     ``Es``. After a core reset, ``S`` is the first edge after
                                     the synchronized reset releases, or later if ``R`` is
-                                    later.
+                                    later. Both lanes' codes cross as one word, so a change
+                                    of ``CTRL`` that is first sampled at the second edge
+                                    after the release moves ``S`` of both lanes to that
+                                    edge, and the lanes act on the new value only.
 ``inN_tready`` into ``ACTIVE``      rises at edge ``Eo - 2`` of an ``ACTIVE`` block that follows
                                     a ``SLEEP`` or ``TRAIN`` block, and is low through every
                                     ``SLEEP`` and ``TRAIN`` block before it. It stays low when
