@@ -243,8 +243,10 @@ same layouts at `c07a59a`, whose flow stages `81b2d14` keeps; the commits
 between add run 19's records, `make path-classes`, the signed view
 comparison, the grade's pictures and the fixed GDS XOR fault test. Later
 commits change the Makefile's release check, add run 20's records and run
-21's probe of the testbench, and make eleven statements of the interface
-and the plan exact; they change no RTL, test or flow stage.
+21's probe of the testbench, make eleven statements of the interface and
+the plan exact, and state how a `CTRL` change right after a core reset
+moves the first edge `S` of both lanes; they change no RTL, test or flow
+stage.
 
 Release 1.2 is metal revision 1 of release 1.1, at commit `88ec977`, signed
 off by run 18 (`runs/18-release-1.2.rst`) at both configurations. Its base
