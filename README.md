@@ -122,9 +122,9 @@ check with its planted faults, the stepping's testbench on the patched RTL,
 the GDS XOR check's faults on a small layout (also with that layout as
 `--base`, as `make signoff` runs them), and the 1 GHz grade's testbench at
 1.0 ns with its early sign-off on its floorplan. It passed on a clean clone
-with an empty HOME at `6250bd0` (23 min 18 s at 4 threads, alone), after
-which only this README changed, and before that at `dada980` (28 min 13 s,
-beside run 20's release check).
+with an empty HOME at `89586c9` (25 min 42 s at 4 threads, alone), after
+which only this README changed, and before that at `6250bd0` (23 min
+18 s, alone).
 
 Closed: the specification and interface (`doc/`), the review table for the
 three reviews of the plan, the bit-exact model, the RTL at `TAPS` = 20 with
